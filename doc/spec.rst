@@ -1,0 +1,541 @@
+PESSAC-RPK specification
+========================
+
+PESSAC-RPK is the read-response packer of a CXL memory-expansion controller.
+It takes the AXI4 R and B channels of eight LPDDR5X channel controllers, packs
+each 64-byte read line into zero to four 16-byte granules, keeps the lines in
+the order in which the link layer issued the reads, and sends them to the link
+layer as 64-byte flit words under credits. Write completions are merged into
+the same words and do not wait for the read order.
+
+The block is built as two levels. ``rpk_chan`` is hardened once and placed
+eight times (``u_chan0`` to ``u_chan7``). ``rpk_top`` holds the partitions,
+all 33 ``fakeregfile_64x64`` macros and the release path. The target library
+is ASAP7, and every timing figure below is at the SS corner (0.63 V, 100 C)
+unless stated.
+
+Data flow
+---------
+
+A read burst of four 128-bit beats arrives on channel N at mclk. The partition
+assembles the beats into a 512-bit line, encodes it, writes the granules into
+its four macros at word address ``{entry, half}`` and then sends a status
+(entry, length, code, poison) to the top through a Gray-coded FIFO into lclk.
+The link layer has already sent the top an order record (tag, channel, entry)
+for every read when it issued the read. The top marks the entry valid when the
+status arrives, and releases lines strictly in record order. Each released
+flit word holds up to two lines. Its granules are read from the macros of the
+lines' channels, aligned to their offsets in the word and registered at the
+east edge.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - unit
+     - clock
+     - function
+   * - ``chan_axi_in``
+     - mclk
+     - registers R and B, checks the burst protocol, drives ``rready`` and ``bready``
+   * - ``chan_line_asm``
+     - mclk
+     - collects four beats into a line with its entry and poison bit
+   * - ``chan_encoder``
+     - mclk
+     - chooses the shortest code and forms the granules (three stages)
+   * - ``chan_mem_wr``
+     - mclk
+     - writes two granules a cycle into the channel's four macros, then pushes the status
+   * - ``chan_sts_fifo``
+     - mclk to lclk
+     - Gray-coded FIFO of depth 8 for status
+   * - ``chan_cpl_fifo``
+     - mclk to lclk
+     - Gray-coded FIFO of depth 4 for write completions
+   * - ``top_clkrst``
+     - all
+     - clock muxes, reset synchronizers and the rate-change controller
+   * - ``top_order``
+     - lclk
+     - takes order records, sets expected bits, writes the order macro
+   * - ``top_status``
+     - lclk
+     - the status table of 256 entries
+   * - ``top_release``
+     - lclk
+     - prefetch window and the release decision
+   * - ``top_read``
+     - lclk
+     - read phases A and B and the two read lanes
+   * - ``top_align``
+     - lclk
+     - places granules at their offsets in the word
+   * - ``top_flit``
+     - lclk
+     - flit output register and credits
+   * - ``top_cpl``
+     - lclk
+     - round-robin merge of the eight completion FIFOs
+   * - ``top_apb``
+     - pclk
+     - registers, error flags and counter snapshots
+
+Clocks and modes
+----------------
+
+Four PLL clocks enter on the west edge and run in both functional modes.
+``top_clkrst`` holds two glitch-free muxes (``rpk_clkmux``). The lclk mux
+selects ``lclk_f`` (1.000 ns) or ``lclk_r`` (2.000 ns), and the mclk mux selects
+``mclk_f`` (1.250 ns) or ``mclk_r`` (1.667 ns). Both follow the pin
+``rate_sel`` (0 selects F, 1 selects R). ``pclk`` (10 ns) comes from its own pin.
+In shift mode ``test_mode`` is high and ``scan_clk`` (10 ns) drives every tree,
+pclk's included.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``rate_sel``
+     - ``test_mode``
+     - lclk
+     - mclk
+     - pclk
+   * - ``func_f``
+     - 0
+     - 0
+     - 1.000 ns
+     - 1.250 ns
+     - 10 ns
+   * - ``func_r``
+     - 1
+     - 0
+     - 2.000 ns
+     - 1.667 ns
+     - 10 ns
+   * - ``shift``
+     - either
+     - 1
+     - 10 ns (scan_clk)
+     - 10 ns (scan_clk)
+     - 10 ns (scan_clk)
+
+Each leg of a mux has a two-stage synchronizer in its own input clock. Leg 0
+turns on only after leg 1 is seen off, and the other way round, and each leg is
+gated by an integrated clock gate, so every output pulse is a whole pulse of
+one input and no pulse is shorter than half the faster input's period. The
+legs are not reset. From any start state the legs settle within two edges of
+each input clock, so the selected clock keeps running through every reset,
+which the synchronous resets below depend on. The mux reports its legs
+(``leg_on``) for the rate-change controller.
+
+lclk, mclk and pclk are asynchronous to one another in every functional mode.
+Every crossing uses a two-stage synchronizer (``rpk_sync``) or a Gray-coded
+FIFO whose pointers cross through such synchronizers.
+
+Rate change
+^^^^^^^^^^^
+
+The channel controllers and the link layer have clock muxes of their own on
+the same PLLs, so no transfer may take place on any port while any of the muxes
+switches. A rate change is therefore a handshake on four pins, each
+asynchronous to lclk and synchronized on entry.
+
+#. The link layer sets ``rate_req`` to the new rate. The block's current rate
+   is the one that its lclk mux reports.
+#. The block stops taking order records (``ord_ready`` low), sends no new flit
+   word, and asserts ``rate_hold`` to each partition. A partition holds
+   ``rready`` and ``bready`` low from its next mclk edge and answers with
+   ``rate_held``. Once every partition has answered and the read pipeline is
+   empty, the block raises ``rate_idle``.
+#. The link layer, with its own side and the controllers quiet, sets
+   ``rate_sel`` to ``rate_req``. Every mux switches.
+#. The link layer raises ``rate_done`` once its own muxes and every
+   controller's mux report the new rate.
+#. The block resumes once both of its muxes report ``rate_req`` and
+   ``rate_done`` is high: it lowers ``rate_hold`` and ``rate_idle``.
+#. The link layer lowers ``rate_done`` after it sees ``rate_idle`` low. The
+   block takes no new rate request until ``rate_done`` is low.
+
+Credits are not touched by a rate change. The link layer may return credits
+only before step 2 and after step 5.
+
+Resets
+------
+
+``lrst_n``, ``mrst_n`` and ``prst_n`` are asynchronous, active low, one per
+domain. Each level synchronizes the raw pins itself. Assertion and release are
+both synchronized: the raw pin is the data input of a two-stage ``rpk_sync``,
+and every other flop takes the synchronizer's output as a synchronous reset.
+The path from the synchronizer to its loads is timed like any other register
+path, so all flops of one domain enter and leave reset on the same edge. No
+flop uses an asynchronous reset pin, and every functional flop can become a
+scan flop.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - reset
+     - minimum low time
+     - clears
+   * - ``lrst_n``
+     - 12 ns
+     - the top's lclk logic: order queue, window, release and read pipeline,
+       credits, flit output, completion merge, rate-change controller. Entries
+       that are expected and whose status has not arrived become stale.
+   * - ``mrst_n``
+     - 12 ns
+     - every partition, both its mclk side and its lclk side (status and
+       completion FIFOs), and in the top marks every expected entry whose
+       status has not arrived as lost. The channel controllers share this reset.
+   * - ``prst_n``
+     - 50 ns
+     - APB state only. No clock select, error flag or counter lives in APB.
+
+The minimum of 12 ns covers the slowest clock that each reset must clear in
+func_r: two synchronizer stages and one edge in reset at lclk (3 x 2.000 ns)
+plus the same at mclk (3 x 1.667 ns) must overlap, since a Gray FIFO's write
+side must be in reset while its read side is. prst_n needs 3 x 10 ns, rounded
+up to 50 ns.
+
+No port accepts a transfer while the logic behind it is in reset.
+``chN_rready`` and ``chN_bready`` are registered and low while the partition's
+reset is asserted in either of its clocks. ``ord_ready`` and ``sts_ready`` are
+low while the top's lclk reset is asserted. The link layer sends no record or
+credit while ``ord_ready`` is low.
+
+mrst_n alone
+^^^^^^^^^^^^
+
+Lines in assembly and every word in the partitions' FIFOs are dropped. The
+macros are not cleared: a line whose status has reached the top stays valid,
+and its data was completely written before its status was pushed. In the top,
+the lclk copy of ``mrst_n`` marks every expected entry without a status as lost
+and keeps ``ord_ready`` low until it releases. A record taken between the
+assertion of the pin and the assertion of the lclk copy sets its entry
+expected and so is marked lost too. A lost line is released in its order as a
+poisoned line of length 0 with code ``LOST``, so the host sees an error and
+never a hang. Write responses in a partition's completion FIFO are dropped as
+well. The link layer must end every write that was outstanding at the reset
+with an error, since the controller has forgotten it.
+
+lrst_n alone
+^^^^^^^^^^^^
+
+The order queue, the window, the read pipeline, credits and the flit output are
+cleared, and the records in flight are gone with the link layer, which shares
+this reset. The partitions are not reset. Their status FIFOs keep their
+contents, and nothing is popped while ``sts_ready`` is low, so no status is
+lost or replayed. In the status table an entry whose status had arrived is
+simply freed. An entry that is expected and whose status has not arrived
+becomes stale, because its read is still in the controller. A status for a
+stale entry is dropped, counted as an orphan and clears the entry.
+``ord_ready`` stays low while any entry is stale, so an entry is never reused
+while an old read for it is outstanding. After ``ord_ready`` rises the link
+layer returns its initial credits. Completions waiting in the partitions'
+FIFOs are kept and sent after the reset.
+
+Initial credits are returned by the link layer after lrst_n only. After
+mrst_n alone the block keeps its credits, and the link layer returns only the
+credits of buffers that it frees.
+
+prst_n alone
+^^^^^^^^^^^^
+
+APB state is cleared and any transfer in progress ends. The snapshot
+handshake with lclk is a level handshake, so the lclk side follows the cleared
+request without a stray snapshot.
+
+Channel partition
+-----------------
+
+AXI input
+^^^^^^^^^
+
+``rready`` is high when the partition is out of reset, not held by a rate
+change and the line path can take a beat. RID is the reorder entry (0 to 31).
+The controllers are configured for four-beat bursts (ARLEN 3) without read
+interleaving. These cases are protocol errors, and each poisons the line:
+
+.. list-table:: Burst protocol errors
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - RLAST on beat 1, 2 or 3
+     - the line is closed with the beats received and zero for the rest,
+       poisoned, code RAW
+   * - beat 4 without RLAST
+     - the line is closed poisoned at beat 4, and the beats that follow up to
+       and including RLAST are dropped
+   * - a beat whose RID differs from the burst's
+     - the open line is closed poisoned with the beats received, and the new
+       beat starts a new line under its own RID
+
+A beat with RRESP other than OKAY poisons its line. A poisoned line is always
+coded RAW with four granules, so the host gets the data as received.
+
+``bready`` is high when the partition is out of reset, not held and the
+completion FIFO has room. BID (8 bits) and BRESP are passed on unchanged.
+
+Line encoding
+^^^^^^^^^^^^^
+
+A line is 512 bits, word i being bits ``64i+63:64i`` (i = 0 to 7), and beat k
+holding bits ``128k+127:128k``. Granule g of the encoded line is 128 bits. The
+encoder picks the first code in the table below that fits, which is also the
+shortest.
+
+.. list-table:: Codes
+   :header-rows: 1
+   :widths: 12 8 10 70
+
+   * - code
+     - value
+     - granules
+     - condition and layout
+   * - ``ZERO``
+     - 0x0
+     - 0
+     - every bit is zero
+   * - ``REPEAT``
+     - 0x1
+     - 1
+     - all eight words equal word 0. Granule 0 is ``{64'h0, word0}``.
+   * - ``DELTA8``
+     - 0x2
+     - 1
+     - a base B and eight deltas of 8 bits
+   * - ``DELTA16``
+     - 0x3
+     - 2
+     - a base B and eight deltas of 16 bits
+   * - ``DELTA32``
+     - 0x4
+     - 3
+     - a base B and eight deltas of 32 bits
+   * - ``RAW``
+     - 0xF
+     - 4
+     - granule g is bits ``128g+127:128g`` of the line; every poisoned line
+   * - ``LOST``
+     - 0xE
+     - 0
+     - only in a flit: a line lost to mrst_n, poisoned
+
+Codes 0x5 to 0xD are reserved.
+
+For the delta codes the base is one of ``BASE_CANDIDATES`` candidates: the
+candidate c is word c (c = 0 to ``BASE_CANDIDATES``-1). The delta of word i is
+``d_i = word_i - B`` modulo 2^64. A width w fits a candidate when every d_i,
+read as a signed 64-bit value, lies in ``[-2^(w-1), 2^(w-1)-1]``. Among the
+fitting pairs the encoder takes the narrowest width, and for that width the
+lowest candidate. The encoded stream S is the base in bits ``63:0`` followed by
+the deltas, d_i truncated to w bits in bits ``64+w*i+w-1 : 64+w*i``. S is cut
+into granules from bit 0, and the bits above the stream in the last granule are
+zero. So DELTA8 fills one granule exactly, DELTA16 fills 192 of 256 bits and
+DELTA32 320 of 384. A decoder rebuilds word i as ``B + sign_extend(d_i)``, so
+the candidate index is not carried.
+
+``BASE_CANDIDATES`` in ``rpk_pkg`` is 2. It was chosen at the first synthesis
+to bring ``rpk_chan`` nearest 20,000 cells, and can be 1 to 3. It changes the
+compression ratio and the partition's size, not the format.
+
+The encoder runs in three mclk stages: deltas, fit flags, then code selection
+and granule forming. It accepts a line every cycle.
+
+Macro write
+^^^^^^^^^^^
+
+Each partition owns four macros at the top, ``u_mem_chN_0`` to
+``u_mem_chN_3``. Word address ``{entry, half}`` holds granules ``2*half`` and
+``2*half+1``. Macros 0 and 1 hold the low and high 64 bits of granule
+``2*half``, macros 2 and 3 those of granule ``2*half+1``, so
+``mem_wdata[255:0]`` is ``{granule(2h+1), granule(2h)}`` and bit j of
+``mem_wen`` enables macro j. A line of length L writes half 0 if L is at least
+1 and half 1 if L is at least 3, one half a cycle. Only the macros of granules
+below L are enabled. ``wmask_in`` is tied high at the top. The status is pushed
+into the status FIFO in the cycle after the last write, or directly for a line
+of length 0.
+
+Status and completion FIFOs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both FIFOs are written at mclk and read at lclk, with binary pointers inside
+each side and Gray-coded copies crossing through ``rpk_sync``. The status FIFO
+holds 8 words of entry, length, code and poison. The completion FIFO holds 4
+words of BID and BRESP. Both sides of both FIFOs are reset by ``mrst_n``
+(synchronized in each clock), never by ``lrst_n``. A full status FIFO stalls the
+line path, which in turn lowers ``rready``. The output registers (``sts_*``,
+``cpl_*``) hold the head word, and a word is taken at an lclk edge where
+``valid`` and ``ready`` are both high.
+
+Top
+---
+
+Order records
+^^^^^^^^^^^^^
+
+Records arrive on lanes 0 and 1 (``ord_valid[i]``, ``ord_tag[8i+7:8i]``,
+``ord_chan[3i+2:3i]``, ``ord_entry[5i+4:5i]``). Lane 0 is older when both are
+valid, and a lane may be valid alone. A record is taken at an lclk edge where
+its valid and ``ord_ready`` are high. It sets the expected bit of entry
+``chan*32+entry`` at once and is queued for the order macro.
+
+The order macro ``u_mem_order`` holds 256 records, four a word (record k in
+bits ``16*(k%4)+15 : 16*(k%4)`` of word ``k/4``), as a circular queue. Both of
+its clocks are lclk. A masked write stores up to two records a cycle, as long
+as they lie in one word, and a record that would cross into the next word waits
+in a staging FIFO of four records. ``ord_ready`` is high when the block is out
+of reset (both the lclk reset and the lclk copy of mrst_n), no entry is
+stale, no rate change holds, and the staging FIFO has room for two records.
+
+.. list-table:: Record cases
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a record for an entry that is already expected (also two records for
+       one entry in one cycle)
+     - the later record is dropped and the sticky flag ``dup_record`` is set
+   * - a record while ``ord_ready`` is low
+     - dropped, sticky flag ``ord_overflow``
+   * - a record and the status of its entry in the same cycle
+     - the record is taken first, so the line is valid
+
+Status table
+^^^^^^^^^^^^
+
+``top_status`` holds for each of the 256 entries the bits expected, valid,
+lost and stale, and the length, code and poison of an arrived line. A status
+from partition N for entry e is taken when ``sts_valid`` and ``sts_ready`` are
+high. ``sts_ready`` is high whenever the top is out of lclk reset, so every
+partition can deliver one status a cycle.
+
+.. list-table:: Status cases
+   :header-rows: 1
+
+   * - state of the entry
+     - outcome of a status
+   * - expected, not valid
+     - valid is set with length, code and poison
+   * - stale
+     - dropped, counted as an orphan, the entry is cleared
+   * - not expected, or already valid, or lost
+     - dropped, counted as an orphan, sticky flag ``orphan``
+
+Release
+^^^^^^^
+
+``top_release`` prefetches records from the order macro into a window of at
+least four flop entries, each with a ready bit and the line's length. A line is
+ready when its entry is valid or lost. The ready bits are set from the incoming
+statuses in the same edge as the table, and from the table when a record
+enters the window, so a status is never missed.
+
+Once a cycle the release decides over the two head candidates H0 and H1 from
+registered window state only:
+
+* H0 goes if it is ready and a credit is free.
+* The reads due in any one cycle are phase B of the previous word (each of its
+  lines longer than 2 granules) and phase A of this word (each of its lines of
+  length 1 or more). They must be at most two, on distinct channels. A line
+  whose phase A would break this waits.
+* H1 joins H0 if H1 is ready, the lengths sum to at most 4, and the read rule
+  holds for both lines.
+* H1 joins an H0 longer than 2 granules only if the third window entry is on
+  another channel than H0. Otherwise H0 leaves alone, which avoids a bubble in
+  the next cycle.
+* The head then advances by 0, 1 or 2, and the released entries are freed in
+  the status table.
+
+Line 0 of a word takes granule slots 0 to L0-1, and line 1 slots L0 to
+L0+L1-1. A lost line has length 0 and code LOST.
+
+Read and alignment
+^^^^^^^^^^^^^^^^^^
+
+Phase A reads half 0 of each line of the word in the cycle after release, and
+phase B reads half 1 of each line longer than 2 in the next cycle. Every word
+takes both phases, so words leave in order at a fixed latency. Two read lanes
+each select one channel's 256-bit output through an AND-OR tree between the
+macro rows. The aligner places granules at their slots, fills unused slots
+with zero and hands the word to ``top_flit``.
+
+The channel macros are read with ``ren_in`` high at every edge, so each read
+port's address comes from its lane register alone.
+
+Latency and throughput
+^^^^^^^^^^^^^^^^^^^^^^
+
+Counting from the lclk edge that takes a head line's status (edge 0):
+
+.. list-table:: Release pipeline
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 0
+     - status taken, window ready bit set
+   * - 1
+     - release registered
+   * - 2
+     - phase A address at the macros
+   * - 3
+     - phase A data in the lane registers, phase B address at the macros
+   * - 4
+     - phase B data in the lane registers
+   * - 5
+     - aligned word in the flit register, ``flit_valid`` high
+   
+The release latency is therefore 5 lclk cycles, against a target of at most 6.
+
+A channel delivers at most one line every four mclk cycles, 0.2 lines per ns
+in func_f. A read lane returns two granules a cycle, so a four-granule line
+holds its channel's read port for two cycles. With successive lines from
+different channels the release sends one word every cycle, 64 bytes per lclk
+cycle, when at least five channels are busy in func_f (8 x 0.2 = 1.6 lines per
+ns against 1.0 word per ns) and four in func_r.
+
+Completions
+^^^^^^^^^^^
+
+``top_cpl`` takes completions from the eight partitions by round robin into a
+buffer of four and places up to two in each word's side band, oldest first. A
+word with only completions is sent when no line is released in that cycle,
+the buffer is not empty and a credit is free.
+
+Flit output and credits
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each word with ``flit_valid`` high takes one credit. The credit counter is 0
+after lrst_n and counts up to ``CREDITS_MAX`` (16). Each lclk cycle with
+``flit_credit`` high returns one credit. A credit returned with the counter at
+16 is dropped and sets the sticky flag ``credit_overflow``. A word sent and a
+credit returned in one cycle leave the counter unchanged.
+
+APB
+^^^
+
+``top_apb`` runs at pclk. Error flags and counters are kept at lclk and read
+through a snapshot: a read sets a request level, lclk copies every counter and
+flag into a snapshot register and answers, and ``pready`` stays low until the
+answer arrives. A read therefore returns the value at one lclk edge during the
+transfer. The register map is in the interface description.
+
+Floorplan and clock tree
+------------------------
+
+The outline is a rectangle with four partitions on the north edge
+(``u_chan0`` to ``u_chan3``, orientation N) and four on the south
+(``u_chan4`` to ``u_chan7``, orientation FS), each with its AXI pins on the
+die edge. The middle band holds the two macro rows, each partition's four
+macros directly under it as two back-to-back pairs sharing one pin channel.
+The order macro, status table, release, read issue, aligner, completion merge
+and flit registers sit at the east end; clock muxes, reset synchronizers, APB
+and scan ports at the west end. Every top channel is at most 12 um wide.
+Partitions route on M2 to M5 and the top up to M7.
+
+The sizes and margins are derived in the floorplan section of the plan
+document once the trial run has placed both levels.

@@ -193,17 +193,31 @@ scan flop.
      - 50 ns
      - APB state only. No clock select, error flag or counter lives in APB.
 
-The minimum of 12 ns covers the slowest clock that each reset must clear in
-func_r: two synchronizer stages and one edge in reset at lclk (3 x 2.000 ns)
-plus the same at mclk (3 x 1.667 ns) must overlap, since a Gray FIFO's write
-side must be in reset while its read side is. prst_n needs 3 x 10 ns, rounded
-up to 50 ns.
+The minimum lengths follow from the slowest clock that each reset must clear,
+in func_r. A reset is seen after two synchronizer stages and must then hold for
+at least one edge, so lrst_n needs 3 x 2.000 ns at lclk. mrst_n must also hold
+a Gray FIFO's write side in reset (3 x 1.667 ns at mclk) while its read side is
+in reset at lclk, and the two windows start up to one lclk period apart, so
+it needs 3 x 2.000 + 3 x 1.667 ns, rounded up to 12 ns. lrst_n takes the same
+12 ns so that both resets can share one generator. prst_n needs 3 x 10 ns,
+rounded up to 50 ns. At power-up both lrst_n and mrst_n must be low together
+for at least 20 ns after every PLL clock runs, which adds the time the clock
+muxes need to settle (two edges of each input). In shift mode the resets are
+not used.
+
+During the top's lclk reset ``rate_hold`` is high, so the partitions hold
+their AXI ports until the rate-change controller has seen its muxes again.
+After the reset the block resumes if its muxes report ``rate_req``, and
+otherwise starts a rate change at step 2. The link layer must keep ``rate_req``
+steady from step 1 to step 6. If it changes anyway, the block follows the
+current value.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``chN_rready`` and ``chN_bready`` are registered and low while the partition's
 reset is asserted in either of its clocks. ``ord_ready`` and ``sts_ready`` are
-low while the top's lclk reset is asserted. The link layer sends no record or
-credit while ``ord_ready`` is low.
+low while the top's lclk reset is asserted. Credits returned while the top's
+lclk reset is asserted are not counted, so the link layer returns its initial
+credits after ``ord_ready`` first rises after lrst_n.
 
 mrst_n alone
 ^^^^^^^^^^^^
@@ -230,7 +244,10 @@ contents, and nothing is popped while ``sts_ready`` is low, so no status is
 lost or replayed. In the status table an entry whose status had arrived is
 simply freed. An entry that is expected and whose status has not arrived
 becomes stale, because its read is still in the controller. A status for a
-stale entry is dropped, counted as an orphan and clears the entry.
+stale entry is dropped, counted as an orphan and clears the entry. The lclk
+copy of mrst_n also clears every stale entry, since the controllers forget
+their reads. lrst_n clears every lost entry, since its record has gone with the
+order queue.
 ``ord_ready`` stays low while any entry is stale, so an entry is never reused
 while an old read for it is outstanding. After ``ord_ready`` rises the link
 layer returns its initial credits. Completions waiting in the partitions'
@@ -379,9 +396,16 @@ Order records
 
 Records arrive on lanes 0 and 1 (``ord_valid[i]``, ``ord_tag[8i+7:8i]``,
 ``ord_chan[3i+2:3i]``, ``ord_entry[5i+4:5i]``). Lane 0 is older when both are
-valid, and a lane may be valid alone. A record is taken at an lclk edge where
-its valid and ``ord_ready`` are high. It sets the expected bit of entry
-``chan*32+entry`` at once and is queued for the order macro.
+valid, and a lane may be valid alone. ``ord_valid`` and ``ord_ready`` form a
+valid and ready handshake: a record is taken at an lclk edge where its valid
+and ``ord_ready`` are high, and the link layer keeps offering a record that was
+not taken. ``ord_ready`` comes from a flop, so the link layer's valid never
+depends on it within a cycle. A taken record sets the expected bit of entry
+``chan*32+entry`` and is queued for the order macro.
+
+The link layer must have its record taken before it issues the read to the
+controller. A status therefore never reaches the top before its record, and a
+full order queue delays the read rather than the record.
 
 The order macro ``u_mem_order`` holds 256 records, four a word (record k in
 bits ``16*(k%4)+15 : 16*(k%4)`` of word ``k/4``), as a circular queue. Both of
@@ -399,8 +423,8 @@ stale, no rate change holds, and the staging FIFO has room for two records.
    * - a record for an entry that is already expected (also two records for
        one entry in one cycle)
      - the later record is dropped and the sticky flag ``dup_record`` is set
-   * - a record while ``ord_ready`` is low
-     - dropped, sticky flag ``ord_overflow``
+   * - a record offered while ``ord_ready`` is low
+     - not taken; the link layer offers it again
    * - a record and the status of its entry in the same cycle
      - the record is taken first, so the line is valid
 

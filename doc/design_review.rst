@@ -1,0 +1,157 @@
+PESSAC-RPK design review
+========================
+
+The plan was reviewed against the requirements before design work began. A
+finding was kept only when a concrete case, worked through the plan, showed
+the fault. Findings R1 to R10 come from the first review and S1 to S6 from a
+second reading of the reset and clocking plan. The specification carries
+every fix below. A later change to the architecture is reviewed in the same
+way and adds its rows here.
+
+Tests are named by the model that ``make model`` runs, by the testbench run
+and its plusarg, or by the project script or flow run.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - L0 (channel 0, 4 granules) goes alone, then L1 and L2 pass a rule that
+       checked only H0 against phase B. The next cycle needs three reads on
+       two lanes, and with L2 on channel 0 one macro port gets two addresses,
+       so a word leaves with wrong granules and no poison.
+     - high
+     - The reads due in any cycle (phase B of the previous word and phase A
+       of this one) are at most two, on distinct channels, for H0 and H1
+       alike.
+     - release pipeline model, ``+test=mixed``
+   * - R2
+     - {L0 (channel 0, 3 granules), L1 (channel 1, 1 granule)} goes, and L2
+       on channel 0 then waits a cycle behind L0's phase B. The output is
+       empty for a cycle with credits free although no two successive lines
+       share a channel.
+     - medium
+     - H1 joins an H0 longer than 2 granules only if the third window entry
+       is on another channel than H0.
+     - release pipeline model, empty-cycle count of ``+test=mixed``
+   * - R3
+     - The planned workload alternated two channels at 0.2 lines per ns each,
+       which gives 25.6 bytes per lclk cycle against 64, and its
+       incompressible lines did not share a word.
+     - medium
+     - The workload rotates over all eight channels with enough entries
+       outstanding and measures a steady-state window. A second sustained run
+       mixes lengths 0 to 4.
+     - ``+test=workload`` (``FIGURE out_bytes_per_cycle``),
+       ``+test=workload_r``, ``+test=mixed``
+   * - R4
+     - The controllers and the link layer switch their muxes at other times
+       than the block. In the gap of the block's mclk a controller sees a
+       handshake that the block never sampled, or the block takes a beat
+       twice. Flits and credits fail the same way.
+     - high
+     - Rate change as a handshake on ``rate_req``, ``rate_idle`` and
+       ``rate_sel``, with the ready outputs and ``flit_valid`` held low while
+       the muxes switch.
+     - rate-switch simulation, message model, ``+test=rate``
+   * - R5
+     - A record or credit sent while the top's synchronized ``lrst_n`` still
+       holds is lost, and the line later arrives as an orphan. After
+       ``lrst_n`` alone, entry 9 is reused for tag 41 while tag 40's read is
+       still in a controller, and tag 40's data leaves as tag 41.
+     - high
+     - ``ord_ready`` output. Expected entries become stale at ``lrst_n`` and
+       hold ``ord_ready`` low until their status arrives or ``mrst_n``
+       clears them. Initial credits are returned after ``ord_ready`` rises.
+     - message model, ``+test=lrst``, ``+test=credits``
+   * - R6
+     - The controllers leave ``mrst_n`` two or three lclk edges before the
+       top's lclk copy. A record taken in between either leaves as lost while
+       its read is live, so its data later leaves under another tag, or is
+       never marked and the release hangs.
+     - high
+     - ``ord_ready`` is low while the top's lclk copy of ``mrst_n`` is
+       asserted. Every expected line without a status when it asserts, and
+       every record taken between the pin's assertion and the fall of
+       ``ord_ready``, leaves in order as a poisoned line of length 0.
+     - message model, ``+test=mrst``, ``+test=resets``
+   * - R7
+     - Leg flops reset from behind the clock mux clear both legs, lclk stops,
+       and the reset synchronizer then waits for edges that never come.
+     - medium
+     - The mux legs take no reset and settle from any state.
+     - four-state reset simulation, rate-switch simulation
+   * - R8
+     - A partition sized at 58% from synthesized area ends at 68 to 78% once
+       scan flops, repair buffers and the clock tree are added.
+     - medium
+     - The outline is sized from a trial run's placed and repaired area, and
+       the die is derived again from it.
+     - utilization check on the placed and the final partition
+   * - R9
+     - Status table, release, read issue and lane gates need 2,000 to 2,300
+       um2 under 1,024 lane wires, and a 12 um channel between the macro rows
+       offers about 3,000 um2.
+     - medium
+     - Status table, release and read issue move to the east end. Only lane
+       gates and repeaters stay between the rows, and lanes may run over the
+       macros on M5 to M7.
+     - floorplan check in CI, global-route overflow of the top
+   * - R10
+     - The macro needs 50 ps of hold. With its clock up to 100 ps after the
+       launching partition flops, each of about 2,600 macro inputs is 87 ps
+       short at FF, some 13,000 hold buffers.
+     - medium
+     - Macro clock pins are hung on the register tree after the top's tree
+       is built and arrive 0 to 50 ps before the launching flops.
+     - flat timing (hold at FF on the macro write pins)
+   * - S1
+     - With reset assertion asynchronous and the reset used as data, an
+       ``mrst_n`` falling near an mclk edge captures some address bits of a
+       macro write in reset and others not, and the write corrupts another
+       word.
+     - high
+     - Assertion and release are both synchronized, and the path from the
+       synchronizer to its loads is timed.
+     - flat timing, ``+test=resets``, ``+test=mrst``
+   * - S2
+     - After a rate change the block resumed before the controllers' and the
+       link layer's muxes had switched, so a beat could be taken twice or a
+       flit lost.
+     - high
+     - ``rate_done`` from the link layer, and ``rate_hold`` and ``rate_held``
+       to and from each partition.
+     - rate-switch simulation, message model, ``+test=rate``
+   * - S3
+     - Resetting the clock mux stops the clock that the synchronous resets
+       need, and the two sides of a FIFO leave reset with their pointers
+       misaligned.
+     - high
+     - The mux legs have no reset and settle from any state. Both sides of
+       all partition FIFOs are reset by ``mrst_n`` only.
+     - four-state reset simulation, ``+test=resets``
+   * - S4
+     - After ``lrst_n`` alone, stale entries could wait for statuses that
+       were already consumed, or statuses could be replayed.
+     - high
+     - An entry becomes stale only if its status has not arrived.
+       ``lrst_n`` leaves the partitions' FIFOs alone, and nothing is popped
+       while ``sts_ready`` is low.
+     - message model, ``+test=lrst``
+   * - S5
+     - The link layer could return its initial credits after ``mrst_n``
+       alone and double them.
+     - medium
+     - Initial credits are returned after ``lrst_n`` only.
+     - message model, ``+test=mrst``, ``+test=credits``
+   * - S6
+     - Write completions had no recovery after a reset of one domain.
+     - medium
+     - After ``mrst_n`` the link layer ends outstanding writes with an
+       error, and completions in the partitions' FIFOs survive ``lrst_n``.
+     - ``+test=mrst``, ``+test=lrst``

@@ -1,0 +1,991 @@
+PESSAC-RPK interface
+====================
+
+``rpk_top`` takes the AXI4 read data and write responses of eight channel
+controllers, packs each read line into zero to four granules of 16 bytes and
+sends the lines to the link layer in 64-byte flit words, in the order of the
+link layer's order records and under its credits. Write completions ride in
+the same words without waiting for that order. Inside, ``rpk_chan`` is
+hardened once and placed eight times, so its ports are given here as well.
+The line codes, their values and the content of each granule are those of the
+specification, section Line encoding.
+
+Conventions
+-----------
+
+Every signal is active high except the three resets. On a valid and ready
+pair a transfer takes place at a rising edge of the pair's clock at which both
+are high. In the tables, lclk and mclk are the outputs of the block's two clock
+muxes, which pass ``lclk_f`` or ``lclk_r`` (``mclk_f`` or ``mclk_r``) as
+``rate_sel`` selects. The link layer and the controllers clock their side of
+these ports from muxes of their own on the same PLL outputs. Bit fields of the
+two-lane ports are indexed by lane or slot i, so ``ord_tag[8i+7:8i]`` is the
+tag of lane i.
+
+Ports of rpk_top
+----------------
+
+Clocks, resets and rate change
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 8 16 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``lclk_f``
+     - in
+     - 1
+     - clock
+     - link PLL output for mode F, 1.000 ns
+   * - ``lclk_r``
+     - in
+     - 1
+     - clock
+     - link PLL output for mode R, 2.000 ns
+   * - ``mclk_f``
+     - in
+     - 1
+     - clock
+     - memory PLL output for mode F, 1.250 ns
+   * - ``mclk_r``
+     - in
+     - 1
+     - clock
+     - memory PLL output for mode R, 1.667 ns
+   * - ``pclk``
+     - in
+     - 1
+     - clock
+     - APB clock, 10 ns
+   * - ``scan_clk``
+     - in
+     - 1
+     - clock
+     - shift clock, 10 ns, used only while ``test_mode`` is high
+   * - ``lrst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the link domain, shared with the link layer
+   * - ``mrst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the memory domain, shared with the channel controllers
+   * - ``prst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the APB domain
+   * - ``rate_req``
+     - in
+     - 1
+     - asynchronous
+     - rate that the link layer asks for (0 is F, 1 is R)
+   * - ``rate_sel``
+     - in
+     - 1
+     - asynchronous
+     - select of both clock muxes (0 is F, 1 is R)
+   * - ``rate_done``
+     - in
+     - 1
+     - asynchronous
+     - the link layer's and the controllers' muxes report ``rate_sel``
+   * - ``rate_idle``
+     - out
+     - 1
+     - lclk
+     - the block is quiet and the muxes may switch
+
+AXI read data and write response, channel N
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each of the eight channels (N = 0 to 7) has these ports, all at mclk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``chN_rvalid``
+     - in
+     - 1
+     - read beat offered
+   * - ``chN_rready``
+     - out
+     - 1
+     - read beat accepted
+   * - ``chN_rid``
+     - in
+     - 5
+     - reorder entry of the burst (0 to 31)
+   * - ``chN_rdata``
+     - in
+     - 128
+     - beat data
+   * - ``chN_rresp``
+     - in
+     - 2
+     - beat response, anything but OKAY (2'b00) poisons the line
+   * - ``chN_rlast``
+     - in
+     - 1
+     - last beat of the burst
+   * - ``chN_bvalid``
+     - in
+     - 1
+     - write response offered
+   * - ``chN_bready``
+     - out
+     - 1
+     - write response accepted
+   * - ``chN_bid``
+     - in
+     - 8
+     - write ID, passed on unchanged
+   * - ``chN_bresp``
+     - in
+     - 2
+     - write response, passed on unchanged
+
+A beat is taken at an mclk edge at which ``chN_rvalid`` and ``chN_rready``
+are high. ``chN_rready`` comes from a flop and does not wait for
+``chN_rvalid``. It is low while the partition is in reset, while a rate change
+or the top's lclk reset holds the partition, and while the line path is full
+because the partition's status FIFO cannot drain. The controller must keep its
+beat on the port until it is taken, as AXI requires.
+
+A burst is four beats (ARLEN 3) under one RID, without interleaving, and beat
+k (k = 0 to 3) carries bits ``128k+127:128k`` of the line. Shorter or longer
+bursts and interleaved RIDs poison the line as the specification, section AXI
+input, describes. In these cases the bits of beats that were not received are
+zero. After beat 4 without RLAST, beats are dropped up to and including the
+next RLAST, unless a beat with another RID comes first, which starts a new
+line.
+
+A write response is taken at an mclk edge at which ``chN_bvalid`` and
+``chN_bready`` are high. ``chN_bready`` is low while the partition is in reset
+or held, and while its completion FIFO is full. Responses of one channel leave
+in the order in which they were taken.
+
+Order records
+^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 10 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``ord_valid``
+     - in
+     - 2
+     - lclk
+     - bit i is high when lane i carries a record
+   * - ``ord_tag``
+     - in
+     - 16
+     - lclk
+     - tag of lane i in bits ``8i+7:8i``, returned with the line
+   * - ``ord_chan``
+     - in
+     - 6
+     - lclk
+     - channel of lane i in bits ``3i+2:3i``
+   * - ``ord_entry``
+     - in
+     - 10
+     - lclk
+     - reorder entry of lane i in bits ``5i+4:5i``, the RID of the read
+   * - ``ord_ready``
+     - out
+     - 1
+     - lclk
+     - records may be sent in this cycle
+
+The link layer sends one record for each read when it issues the read. A
+record on lane i is taken at an lclk edge at which ``ord_valid[i]`` and
+``ord_ready`` are high. The block does not hold a record that it has not
+taken, so the link layer offers records only in cycles in which ``ord_ready``
+is high, and each record for one cycle only. When both lanes are valid, lane 0
+is the older record. Either lane may be valid alone (``ord_valid`` of 2'b01 or
+2'b10).
+
+``ord_ready`` comes from a flop. It is high when the top's lclk logic and its
+lclk copy of ``mrst_n`` are out of reset, no entry is stale, no rate change
+holds and the order queue can take two records. It can therefore fall for a
+few cycles in normal traffic.
+
+A taken record sets the expected bit of table entry ``chan*32 + entry`` and
+joins the order queue. Lines leave in the order in which their records were
+taken. A record that is dropped (see Concurrent requests) leaves no line.
+
+Flit output and credits
+^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 10 54
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``flit_valid``
+     - out
+     - 1
+     - lclk
+     - a word is sent in this cycle
+   * - ``flit_data``
+     - out
+     - 512
+     - lclk
+     - four granule slots
+   * - ``flit_line_valid``
+     - out
+     - 2
+     - lclk
+     - line i present
+   * - ``flit_line_tag``
+     - out
+     - 16
+     - lclk
+     - tag of line i in bits ``8i+7:8i``
+   * - ``flit_line_len``
+     - out
+     - 6
+     - lclk
+     - granule count of line i (0 to 4) in bits ``3i+2:3i``
+   * - ``flit_line_code``
+     - out
+     - 8
+     - lclk
+     - code of line i in bits ``4i+3:4i``
+   * - ``flit_line_poison``
+     - out
+     - 2
+     - lclk
+     - line i is poisoned
+   * - ``flit_cpl_valid``
+     - out
+     - 2
+     - lclk
+     - completion j present
+   * - ``flit_cpl_chan``
+     - out
+     - 6
+     - lclk
+     - channel of completion j in bits ``3j+2:3j``
+   * - ``flit_cpl_id``
+     - out
+     - 16
+     - lclk
+     - BID of completion j in bits ``8j+7:8j``
+   * - ``flit_cpl_resp``
+     - out
+     - 4
+     - lclk
+     - BRESP of completion j in bits ``2j+1:2j``
+   * - ``flit_credit``
+     - in
+     - 1
+     - lclk
+     - one credit returned in this cycle
+
+Each lclk cycle with ``flit_valid`` high carries one word, and there is no
+ready. The other flit outputs have no meaning while ``flit_valid`` is low,
+except that ``flit_line_valid`` and ``flit_cpl_valid`` are then low. A word
+holds at least one line or one completion.
+
+APB
+^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 10 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``apb_psel``
+     - in
+     - 1
+     - pclk
+     - select
+   * - ``apb_penable``
+     - in
+     - 1
+     - pclk
+     - access phase
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - pclk
+     - write when high
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     - transfer ends in this cycle
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - transfer ends with an error
+
+The port follows APB3. A transfer is a setup cycle (``apb_psel`` high,
+``apb_penable`` low) followed by access cycles (both high) up to and including
+the cycle in which ``apb_pready`` is high. ``apb_prdata`` and ``apb_pslverr``
+are valid only in that last cycle, and ``apb_pready`` is low outside it. The
+register map is given under Registers.
+
+Test
+^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - ``scan_clk`` drives all clock trees
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - shift when high
+   * - ``scan_in``
+     - in
+     - 16
+     - scan_clk
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan_clk
+     - chain outputs
+
+In the functional modes ``test_mode``, ``scan_en`` and ``scan_in`` are low.
+The chains are inserted by the flow, so in the RTL ``scan_out`` is driven low.
+
+Flit word
+---------
+
+A word has four granule slots. Slot s is ``flit_data[128s+127:128s]``
+(s = 0 to 3). Line 0 of the word fills slots 0 to L0-1 with its granules 0 to
+L0-1, and line 1 fills slots L0 to L0+L1-1, where L0 and L1 are the lines'
+lengths. The following rules hold for each word with ``flit_valid`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - rule
+   * - line count
+     - ``flit_line_valid`` is 2'b00, 2'b01 or 2'b11. Line 1 is present only
+       with line 0 and is the later line in record order.
+   * - length
+     - L0 + L1 is at most 4
+   * - unused slots
+     - slots from L0+L1 up are zero
+   * - absent line or completion
+     - its tag, length, code, poison, channel, ID and response fields are zero
+   * - completion count
+     - ``flit_cpl_valid`` is 2'b00, 2'b01 or 2'b11. Completion 0 is the older.
+   * - order of lines
+     - lines appear in the order of their records, over words and within a
+       word
+   * - order of completions
+     - the completions of one channel appear in the order in which its B port
+       took them. Completions of different channels are merged by round robin,
+       and their order among channels is free.
+   * - poisoned line
+     - code RAW, length 4, poison high, the data as received
+   * - lost line
+     - code LOST (0xE), length 0, poison high, no slot, the tag of its record
+
+``flit_cpl_chan`` is the channel N whose ``chN_b*`` ports took the response,
+and ``flit_cpl_id`` and ``flit_cpl_resp`` are its BID and BRESP. A word that
+holds only completions is sent when no line is released in that cycle and a
+credit is free.
+
+Credits
+-------
+
+The credit counter is 0 after the top's lclk reset and counts up to 16. Each
+word that the block releases takes one credit, and each lclk edge at which
+``flit_credit`` is high returns one. No word is released while the counter is
+0, so the number of words sent does not exceed the credits returned since the
+lclk reset. The link layer returns its initial credits (at most 16) after
+``ord_ready`` first rises following ``lrst_n``, and returns credits only in
+cycles in which ``ord_ready`` is high. A credit is counted whenever the top's
+lclk logic is out of reset, whatever the state of ``ord_ready``, and is
+ignored while that logic is in reset.
+
+The counter changes when a word is released, four lclk cycles before the word
+leaves, so ``STATE`` can show fewer credits than the link layer has returned
+minus the words that it has received.
+
+Rate change
+-----------
+
+The current rate is the one that the block's lclk mux reports. A rate change
+is a handshake in which the link layer leads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - step
+     - action
+   * - 1
+     - The link layer sets ``rate_req`` to the new rate. It keeps ``rate_req``
+       steady until step 6 is done.
+   * - 2
+     - The block lowers ``ord_ready`` and releases no new word. Each partition
+       holds ``chN_rready`` and ``chN_bready`` low. Once all partitions have
+       stopped and the last released word has left, the block raises
+       ``rate_idle``.
+   * - 3
+     - The link layer, with its own side and the controllers quiet, sets
+       ``rate_sel`` to ``rate_req``, and all muxes switch.
+   * - 4
+     - The link layer raises ``rate_done`` once its muxes and those of
+       all controllers report the new rate.
+   * - 5
+     - Once both of its muxes report ``rate_req`` and ``rate_done`` is high,
+       the block lowers ``rate_idle`` and resumes. ``ord_ready``,
+       ``chN_rready`` and ``chN_bready`` may rise from then on.
+   * - 6
+     - The link layer lowers ``rate_done`` after it sees ``rate_idle`` low.
+       The block starts no new rate change until ``rate_done`` is low.
+
+The link layer may change ``rate_sel`` only while ``rate_idle`` is high. While
+``rate_idle`` is high, ``flit_valid``, ``ord_ready``, ``chN_rready`` and
+``chN_bready`` are low. Credits are kept through a rate change, and since
+``ord_ready`` is low from step 2 to step 5, the link layer returns none in
+that time. Offered beats, write responses and credits may wait throughout, so
+the change can be made under sustained traffic.
+
+The block compares its muxes with the value of ``rate_req`` at the time, so a
+request that is taken back before ``rate_sel`` changes ends at step 5 once
+``rate_done`` is high. A block that leaves reset with ``rate_req`` different
+from the rate that its lclk mux reports starts a rate change at step 2.
+
+Resets
+------
+
+The three resets are asynchronous and active low. Each is synchronized in a
+two-stage synchronizer in each clock that it clears, for assertion and
+release alike. An output register that the reset clears therefore takes its
+reset value at the third or fourth edge of its clock after the pin falls, and
+leaves it no earlier than the third edge after the pin rises. The pins must
+stay low for at least these times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time in func_f and func_r
+     - clocks that must run
+   * - ``lrst_n``
+     - 12 ns
+     - lclk
+   * - ``mrst_n``
+     - 12 ns
+     - lclk and mclk
+   * - ``prst_n``
+     - 50 ns
+     - pclk
+
+The clock muxes have no reset and settle from any state within two edges of
+each of their input clocks, so lclk and mclk run through all resets. A
+shorter pulse is not allowed and may reset only part of the logic. With
+``test_mode`` high all clocks are ``scan_clk``, and each reset needs 30 ns.
+
+What each reset does alone at the ports
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - ports
+     - ``lrst_n`` alone
+     - ``mrst_n`` alone
+     - ``prst_n`` alone
+   * - ``chN_rready``, ``chN_bready``
+     - low from a few mclk edges after the top's lclk reset asserts until
+       the block resumes after it. Lines and responses already taken are
+       kept.
+     - low until the partition has left reset in both of its clocks. Lines in
+       assembly and the contents of both FIFOs of all partitions are dropped.
+     - unchanged
+   * - ``ord_ready``
+     - low until the lclk reset releases and no entry is stale
+     - low from the assertion of the top's lclk copy of ``mrst_n`` until it
+       releases
+     - unchanged
+   * - order queue and lines
+     - the queue is emptied and no line of it is sent. Entries whose status had
+       arrived, and lost entries, are freed. Entries still waiting for their
+       status become stale.
+     - every expected entry whose status has not arrived is marked lost and
+       leaves in its place in the order as a lost line. Lines whose status had
+       arrived leave with their data.
+     - unchanged
+   * - ``flit_valid``, credits
+     - ``flit_valid`` low, released words dropped, the credit counter 0
+     - unchanged, credits kept
+     - unchanged
+   * - completions
+     - those in the partitions' FIFOs are kept and sent after the reset. Those
+       already in the top are dropped.
+     - those in the partitions' FIFOs are dropped
+     - unchanged
+   * - ``ERROR`` and counters
+     - cleared
+     - unchanged
+     - unchanged
+   * - ``rate_idle``
+     - low
+     - unchanged
+     - unchanged
+   * - APB
+     - a read or a write of ``ERROR`` waits until the lclk reset releases
+     - unchanged
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` low, any transfer
+       abandoned
+
+A record taken after ``mrst_n`` falls and before ``ord_ready`` falls leaves as
+a lost line. After ``lrst_n`` an entry stays stale until a status for it
+arrives, which is dropped and counted in ``ORPHANS``, or until the top's lclk
+copy of ``mrst_n`` releases, which frees all stale entries. They are kept
+until that release so that a late status popped before the partitions enter
+reset still finds its entry stale. The link layer returns its initial
+credits after ``lrst_n`` only. After ``mrst_n`` alone it returns only the
+credits of buffers that it frees, and it ends each write that was outstanding
+at the reset with an error, since the controllers have forgotten it.
+
+A transfer offered in the first cycle after a pin rises waits on its ready, or
+for APB on ``apb_pready``, until the logic behind the port has left reset.
+
+Resets together
+^^^^^^^^^^^^^^^
+
+When ``lrst_n`` and ``mrst_n`` overlap, every entry ends free, with no stale
+or lost entry, and ``ord_ready`` rises once both have released. Lost entries
+are freed when the top's lclk reset asserts, since the queue that would
+release them is gone, and stale entries when the top's lclk copy of
+``mrst_n`` releases.
+
+The power-up reset asserts all three pins. From an unknown state a mux needs
+two edges of its unselected input and then two of its selected one before its
+output runs, about 6 ns for either mux. Power-up therefore holds ``lrst_n``
+and ``mrst_n`` low for at least 20 ns after the four PLL clocks run, and
+``prst_n`` for 50 ns after ``pclk`` runs. The status table is cleared only by
+this overlap, so ``mrst_n`` must be part of the power-up reset.
+
+Reset during a rate change
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The muxes follow ``rate_sel`` whatever the resets do. While the top's lclk
+reset is asserted, ``rate_idle`` is low and ``rate_hold`` is high, so the
+partitions hold their AXI ports through an ``lrst_n`` whether or not a rate
+change was under way. After the release the block resumes if both muxes
+report ``rate_req``, and otherwise starts again at step 2. In either case it
+starts no new rate change until ``rate_done`` is low. The link layer, which
+shares ``lrst_n``, keeps ``rate_sel`` steady while ``lrst_n`` is low. With
+``mrst_n`` alone the handshake goes on. A partition in reset has its AXI ports
+low anyway, and ``rate_idle`` rises at step 2 only after all partitions have
+left reset and stopped.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Error flags and counters are
+kept at lclk. Each read of a register other than ``ID``, and each write of
+``ERROR``, raises a request to lclk. lclk takes a snapshot of the register at
+one edge (or applies the clear) and answers, and ``apb_pready`` stays low
+until the answer arrives. This takes at most 8 pclk cycles in the access phase
+while the top's lclk logic runs out of reset. A read of ``ID`` ends in the
+first access cycle. Any other address, including one with ``apb_paddr[1:0]``
+not zero, and a write to any register but ``ERROR``, end in the first access
+cycle with ``apb_pslverr`` high, have no effect, and return ``apb_prdata`` of
+0. Bits not listed read as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x52504B31
+   * - 0x004
+     - ``STATE``
+     - RO
+     - block state, fields below
+   * - 0x008
+     - ``ERROR``
+     - RW1C
+     - sticky error flags, fields below
+   * - 0x010
+     - ``LINES``
+     - RO
+     - lines sent in flit words, lost lines included
+   * - 0x014
+     - ``POISONED``
+     - RO
+     - poisoned lines sent, lost lines included
+   * - 0x018
+     - ``ORPHANS``
+     - RO
+     - statuses dropped, for stale entries included
+   * - 0x01C
+     - ``COMPLETIONS``
+     - RO
+     - completions sent in flit words
+
+The four counters are 32 bits, count up by the number of items in each word
+or dropped status, and wrap.
+
+.. list-table:: STATE
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - ``rate``
+     - 1 while the lclk mux passes ``lclk_r``
+   * - 1
+     - ``rate_idle``
+     - the value driven on ``rate_idle``
+   * - 2
+     - ``ord_ready``
+     - the value driven on ``ord_ready``
+   * - 3
+     - ``stale_any``
+     - 1 while any entry is stale
+   * - 12:8
+     - ``credits``
+     - the credit counter (0 to 16)
+
+.. list-table:: ERROR
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - bit
+     - flag
+     - set when
+   * - 0
+     - reserved
+     - reads 0
+   * - 1
+     - ``dup_record``
+     - a record names an entry that is already expected
+   * - 2
+     - ``orphan``
+     - a status arrives for an entry that is not expected, already valid or
+       lost
+   * - 3
+     - ``credit_overflow``
+     - a credit is returned while the counter is at 16
+
+Writing 1 to a bit of ``ERROR`` clears it, and writing 0 leaves it. The flags
+and counters are cleared by ``lrst_n``.
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
+   * - two records for one entry, in one cycle or apart
+     - the older is taken and the later is dropped with ``dup_record``. A
+       record for a valid or lost entry that has not left yet counts as a
+       duplicate.
+   * - a record and the status of its entry in one cycle
+     - the record is taken first, so the line is valid
+   * - a record for an entry in the cycle in which that entry's line is
+       released
+     - the entry is still expected in that cycle, so the record is dropped
+       with ``dup_record``
+   * - a status for an entry with no record
+     - dropped, counted in ``ORPHANS``, sets ``orphan``. A record for the
+       entry that follows waits for a status that will not come, and the
+       order stops at it until ``mrst_n`` marks it lost.
+   * - a second status for one entry
+     - dropped, counted and flagged as an orphan while the entry is valid or
+       free. If a new record for the entry has been taken in between, the
+       status is taken as the new record's line.
+   * - a status for a stale entry
+     - dropped, counted in ``ORPHANS``, the entry is freed, no flag
+   * - a status for a lost entry
+     - dropped, counted in ``ORPHANS``, sets ``orphan``. The entry still leaves
+       as a lost line.
+   * - a record offered while ``ord_ready`` is low
+     - not taken. The link layer keeps offering it.
+   * - ``ord_valid`` of 2'b10
+     - one record, on lane 1
+   * - records that fall into two words of the order macro
+     - taken as any others, in order. The later one waits in the staging
+       FIFO, which can lower ``ord_ready`` for a few cycles.
+   * - credits at 0
+     - no word, with lines or completions only, is released until a credit
+       returns
+   * - a credit returned at 16
+     - dropped, sets ``credit_overflow``, the counter stays at 16. If a word
+       is released in the same cycle, the credit is counted and no flag is set.
+   * - a credit returned in the cycle in which a word is released
+     - the counter is unchanged
+   * - an APB read of a counter as it changes
+     - the value at one lclk edge during the transfer, not a mix of two
+       values. All fields of one ``STATE`` read come from the same edge.
+   * - an APB write of ``ERROR`` in the cycle in which a flag sets
+     - the flag stays set
+   * - ``rate_req`` changing during a rate change
+     - not allowed. The block follows the current value, as given under Rate
+       change.
+   * - a reset during a rate change
+     - as given under Reset during a rate change
+
+Order record layout
+-------------------
+
+The order macro ``u_mem_order`` holds 256 records as a circular queue that
+starts at record 0 after the lclk reset. Record k is in bits
+``16*(k%4)+15 : 16*(k%4)`` of word ``k/4``, with k counted modulo 256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:8
+     - tag
+   * - 7:5
+     - channel
+   * - 4:0
+     - entry
+
+Ports of rpk_chan
+-----------------
+
+The partition's AXI ports (``axi_*``) are those of channel N above without the
+``chN_`` prefix. Its clocks are the top's mux outputs, and ``mrst_n`` is the
+raw pin, which the partition synchronizes in mclk and in lclk. The partition
+has no ``lrst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 10 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``lclk``
+     - in
+     - 1
+     - clock
+     - link clock from the top's mux
+   * - ``mclk``
+     - in
+     - 1
+     - clock
+     - memory clock from the top's mux
+   * - ``mrst_n``
+     - in
+     - 1
+     - asynchronous
+     - memory-domain reset pin
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - as at the top
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - as at the top
+   * - ``scan_in``
+     - in
+     - 2
+     - scan_clk
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 2
+     - scan_clk
+     - chain outputs, low in the RTL
+   * - ``mem_wen``
+     - out
+     - 4
+     - mclk
+     - bit j writes macro ``u_mem_chN_j``
+   * - ``mem_waddr``
+     - out
+     - 6
+     - mclk
+     - ``{entry, half}``
+   * - ``mem_wdata``
+     - out
+     - 256
+     - mclk
+     - ``{granule 2h+1, granule 2h}``, bits ``64j+63:64j`` to macro j
+   * - ``sts_valid``
+     - out
+     - 1
+     - lclk
+     - a line status is offered
+   * - ``sts_ready``
+     - in
+     - 1
+     - lclk
+     - the top takes the status
+   * - ``sts_entry``
+     - out
+     - 5
+     - lclk
+     - entry (the RID)
+   * - ``sts_len``
+     - out
+     - 3
+     - lclk
+     - granule count, 0 to 4
+   * - ``sts_code``
+     - out
+     - 4
+     - lclk
+     - line code
+   * - ``sts_poison``
+     - out
+     - 1
+     - lclk
+     - the line is poisoned
+   * - ``cpl_valid``
+     - out
+     - 1
+     - lclk
+     - a write completion is offered
+   * - ``cpl_ready``
+     - in
+     - 1
+     - lclk
+     - the top takes the completion
+   * - ``cpl_id``
+     - out
+     - 8
+     - lclk
+     - BID
+   * - ``cpl_resp``
+     - out
+     - 2
+     - lclk
+     - BRESP
+   * - ``rate_hold``
+     - in
+     - 1
+     - lclk
+     - stop the AXI ports
+   * - ``rate_held``
+     - out
+     - 1
+     - mclk
+     - the AXI ports are stopped
+
+A line of length L writes half 0 if L is at least 1 and half 1 if L is at least
+3, half 0 first, one half per mclk cycle. In each write only the macros of
+granules below L are enabled, so ``mem_wen`` is 4'b0011 for the last half of
+an odd length and 4'b1111 otherwise. ``mem_waddr`` and ``mem_wdata`` have no
+meaning while ``mem_wen`` is 0. The status is pushed into the status FIFO in
+the mclk cycle after the last write, or at once for a line of length 0, so a
+status cannot overtake its data.
+
+``sts_*`` and ``cpl_*`` hold the head word of their FIFO. A word is taken at an
+lclk edge at which its valid and ready are high, and valid stays high with the
+same word until then. Both FIFOs are emptied by ``mrst_n``, during which
+``sts_valid`` and ``cpl_valid`` are low. ``sts_ready`` is low while the top's
+lclk reset is asserted and high otherwise. ``cpl_ready`` is high when the
+top's completion merge takes from this partition.
+
+``rate_hold`` and ``rate_held`` are levels, each synchronized by its receiver.
+After the partition sees ``rate_hold`` high it holds ``axi_rready`` and
+``axi_bready`` low from its next mclk edge, and raises ``rate_held`` no
+earlier than that edge. After ``rate_hold`` falls it lowers ``rate_held`` and
+may raise its ready outputs again. Outside its lclk reset the top raises
+``rate_hold`` only while all ``rate_held`` inputs are low. ``rate_held`` is
+low while the partition is in reset, and the top stops watching it once
+``rate_idle`` is high.
+
+Timing at the partition boundary
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - inside the partition
+     - outside, in the top
+   * - AXI inputs
+     - port to first flop, at most 50% of mclk
+     - 40% at the controller, port buffer and wire at most 10%
+   * - macro write
+     - flop to pin, at most 50% of mclk
+     - wire, macro setup and skew
+   * - status and completion outputs
+     - flop to pin, at most 40% of lclk
+     - pin to flop, the rest of the cycle
+   * - macro write hold
+     - launch flop to pin at least 40 ps at FF
+     - macro wclk 0 to 50 ps before the launching flops

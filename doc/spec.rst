@@ -355,8 +355,10 @@ zero. So DELTA8 fills one granule exactly, DELTA16 fills 192 of 256 bits and
 DELTA32 320 of 384. A decoder rebuilds word i as ``B + sign_extend(d_i)``, so
 the candidate index is not carried.
 
-``BASE_CANDIDATES`` in ``rpk_pkg`` is 2. It was chosen at the first synthesis
-to bring ``rpk_chan`` nearest 20,000 cells, and can be 1 to 3. It changes the
+``BASE_CANDIDATES`` in ``rpk_pkg`` is 3. It was chosen at the first synthesis
+to bring ``rpk_chan`` nearest 20,000 cells, and can be 1 to 3. The first
+synthesis gave 9,401, 13,532 and 16,586 cells for 1, 2 and 3 (Yosys with the
+RVT and LVT SS libraries, before scan and repair). It changes the
 compression ratio and the partition's size, not the format.
 
 The encoder runs in three mclk stages: deltas, fit flags, then code selection

@@ -1,7 +1,7 @@
 package rpk_pkg;
 
   // sizing
-  localparam int BASE_CANDIDATES = 2;
+  localparam int BASE_CANDIDATES = 3;
   localparam int CHANNELS = 8;
   localparam int ENTRIES = 32;
   localparam int TABLE_ENTRIES = CHANNELS * ENTRIES;

@@ -285,7 +285,8 @@ interleaving. These cases are protocol errors, and each poisons the line:
        poisoned, code RAW
    * - beat 4 without RLAST
      - the line is closed poisoned at beat 4, and the beats that follow up to
-       and including RLAST are dropped
+       and including RLAST are dropped. A beat under another RID among them
+       starts a new line, as in the next row.
    * - a beat whose RID differs from the burst's
      - the open line is closed poisoned with the beats received, and the new
        beat starts a new line under its own RID
@@ -375,8 +376,8 @@ Each partition owns four macros at the top, ``u_mem_chN_0`` to
 ``mem_wen`` enables macro j. A line of length L writes half 0 if L is at least
 1 and half 1 if L is at least 3, one half a cycle. Only the macros of granules
 below L are enabled. ``wmask_in`` is tied high at the top. The status is pushed
-into the status FIFO in the cycle after the last write, or directly for a line
-of length 0.
+into the status FIFO in the cycle after the last write. A line of length 0
+passes the write stage with no macro enabled and is pushed in the same way.
 
 Status and completion FIFOs
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -126,7 +126,10 @@ gated by an integrated clock gate, so every output pulse is a whole pulse of
 one input and no pulse is shorter than half the faster input's period. The
 legs are not reset. From any start state the legs settle within two edges of
 each input clock, so the selected clock keeps running through every reset,
-which the synchronous resets below depend on. The mux reports its legs
+which the synchronous resets below depend on. Until the legs have settled the
+output can carry short pulses, which is why the power-up reset is held longer
+than the others. ``rate_sel`` must stay steady for at least 20 ns after each
+change, which the rate-change handshake gives. The mux reports its legs
 (``leg_on``) for the rate-change controller.
 
 lclk, mclk and pclk are asynchronous to one another in every functional mode.
@@ -546,9 +549,9 @@ APB
 ^^^
 
 ``top_apb`` runs at pclk. Error flags and counters are kept at lclk and read
-through a snapshot: a read sets a request level, lclk copies every counter and
-flag into a snapshot register and answers, and ``pready`` stays low until the
-answer arrives. A read therefore returns the value at one lclk edge during the
+through a snapshot: a read sets a request level, lclk copies the addressed
+register into a snapshot register and answers, and ``pready`` stays low until
+the answer arrives. A read therefore returns the value at one lclk edge during the
 transfer. The register map is in the interface description.
 
 Floorplan and clock tree

@@ -1,0 +1,102 @@
+include = "signoff/rpk_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rpk_top/synth.v"
+odb = "build/rpk_top/final.odb"
+gds = "build/rpk_top/final.gds"
+
+[[mode]]
+name = "func_f"
+sdc = ["sdc/rpk_top/func_f.sdc"]
+
+[[mode]]
+name = "func_r"
+sdc = ["sdc/rpk_top/func_r.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/rpk_top/shift.sdc"]
+
+# the kit's register file model has other ports than its LEF
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+# the hardened partition, by the views that its own flow writes
+[[macro]]
+name = "rpk_chan"
+lef = "build/rpk_chan/views/rpk_chan.lef"
+gds = "build/rpk_chan/views/rpk_chan.gds"
+lib = { slow = "build/rpk_chan/views/rpk_chan_slow.lib", typical = "build/rpk_chan/views/rpk_chan_typical.lib", fast = "build/rpk_chan/views/rpk_chan_fast.lib" }
+
+# scan outputs are timed against their chain's clock in the functional modes too
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func_f", "func_r"]
+output_pct = [0, 40]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains, and the rtl only declares the scan ports with scan_out tied low"
+
+# resets: raw pins into the top's own synchronizers, and mrst_n on to every partition
+[[crossing]]
+scheme = "reset"
+from = ["lrst_n", "prst_n"]
+reason = "raw reset pins, each sampled as data by a two-stage rpk_sync in its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["mrst_n"]
+to = ["u_clkrst*u_mrst_sync*"]
+reason = "the raw mrst_n pin is sampled by a two-stage rpk_sync for the top's lclk copy"
+
+[[crossing]]
+scheme = "other"
+from = ["mrst_n"]
+to = ["u_chan*mrst_n"]
+reason = "each partition synchronizes the raw pin in both its clocks, which its own crossings check covers"
+
+# rate change handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_req", "rate_done"]
+reason = "link layer levels, held until the block answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_sel", "u_clkrst*_mux*u_sync*"]
+gated_by = ["rate_sel", "u_clkrst*_mux*u_sync*"]
+reason = "each mux leg turns on only after its own synchronizer sees rate_sel and the other leg off, and both muxes report their legs to lclk"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clkrst*rate_hold*"]
+to = ["u_chan*rate_hold"]
+reason = "every partition synchronizes rate_hold into mclk, which its own crossings check covers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_chan*rate_held"]
+reason = "each partition answers a hold with a level from an mclk flop"
+
+# apb snapshot handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb*request", "u_apb*acknowledge"]
+reason = "request and acknowledge are levels, each raised only after the other side's level is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb*"]
+to = ["u_apb*snapshot*", "u_apb*error*"]
+reason = "the register index and write fields are held in pclk while the request is up, and lclk reads them once it sees the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb*snapshot*"]
+to = ["u_apb*apb_prdata*"]
+reason = "the snapshot is held in lclk until pclk sees the acknowledge and loads prdata"

@@ -848,11 +848,6 @@ has no ``lrst_n``.
      - 1
      - asynchronous
      - memory-domain reset pin
-   * - ``test_mode``
-     - in
-     - 1
-     - static
-     - as at the top
    * - ``scan_en``
      - in
      - 1

@@ -5,7 +5,6 @@ module rpk_chan
   input  logic         mclk,
   input  logic         mrst_n,
 
-  input  logic         test_mode,
   input  logic         scan_en,
   input  logic [CHAN_SCAN_CHAINS-1:0] scan_in,
   output logic [CHAN_SCAN_CHAINS-1:0] scan_out,

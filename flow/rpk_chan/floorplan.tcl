@@ -86,7 +86,7 @@ for {set bit 0} {$bit < 128} {incr bit} {
   lappend east_data "mem_wdata\[[expr {$bit + 128}]\]"
 }
 set control [concat [ports {mem_waddr*}] [ports {sts_*}] [ports {cpl_*}] \
-  [ports {rate_*}] [ports {mclk lclk mrst_n}] [ports {test_mode scan_*}]]
+  [ports {rate_*}] [ports {mclk lclk mrst_n}] [ports {scan_*}]]
 place_pin_row $west_data south 0.05 0.40
 place_pin_row $control south 0.42 0.58
 place_pin_row $east_data south 0.60 0.95

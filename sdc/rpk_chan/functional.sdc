@@ -1,5 +1,5 @@
-# test_mode is low and scan_en selects the functional inputs of every scan flop
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+# scan_en selects the functional inputs of every scan flop
+set_case_analysis 0 [get_ports scan_en]
 
 # scan_in is read only while scan_en is high
 set_case_analysis 0 [get_ports scan_in*]

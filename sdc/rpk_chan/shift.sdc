@@ -1,9 +1,6 @@
 # both clock pins carry scan_clk from the top in shift
 create_clock -name scan_clk -period 10000 [get_ports {lclk mclk}]
 
-# test_mode is high throughout shift
-set_case_analysis 1 [get_ports test_mode]
-
 set lclk_clock scan_clk
 set mclk_clock scan_clk
 source [file join [file dirname [info script]] interfaces.sdc]

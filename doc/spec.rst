@@ -459,10 +459,21 @@ Release
 ^^^^^^^
 
 ``top_release`` prefetches records from the order macro into a window of at
-least four flop entries, each with a ready bit and the line's length. A line is
-ready when its entry is valid or lost. The ready bits are set from the incoming
-statuses in the same edge as the table, and from the table when a record
-enters the window, so a status is never missed.
+least four flop entries, each with a ready bit and the line's length, and
+refills it by up to two records a cycle. A line is ready when its entry is
+valid or lost. The ready bits are set from the incoming statuses in the same
+edge as the table. A record entering the window takes the table's bit from
+before the edge, ORed with any status for its entry taken at that edge, so a
+status is never missed.
+
+Phase A of line j uses read lane j. Phase B uses lane 1 when line 0 has a
+phase A, and lane 0 otherwise. A word holds at most one line longer than 2
+granules, so phase B is a single read.
+
+An entry is freed at the release edge while phases A and B still read it in
+the next two cycles. This is safe because a new read's data needs at least
+seven mclk cycles (four beats and the encoder) to reach the macros, 8.75 ns in
+func_f, against two lclk cycles.
 
 Once a cycle the release decides over the two head candidates H0 and H1 from
 registered window state only:
@@ -476,7 +487,10 @@ registered window state only:
   holds for both lines.
 * H1 joins an H0 longer than 2 granules only if the third window entry is on
   another channel than H0. Otherwise H0 leaves alone, which avoids a bubble in
-  the next cycle.
+  the next cycle. An empty third entry counts as one on H0's channel, since a
+  record can enter the window at that edge.
+* Lines of length 0 (ZERO, LOST) read nothing in either phase, so the read
+  rule never holds them back.
 * The head then advances by 0, 1 or 2, and the released entries are freed in
   the status table.
 
@@ -519,7 +533,10 @@ Counting from the lclk edge that takes a head line's status (edge 0):
    * - 5
      - aligned word in the flit register, ``flit_valid`` high
    
-The release latency is therefore 5 lclk cycles, against a target of at most 6.
+The release latency is therefore 5 lclk cycles. It is 6 when the word
+released just before holds a line longer than 2 granules on the head's
+channel, since that line's phase B takes the read port. The target is at most
+6. The count starts once the line's record is in the window.
 
 A channel delivers at most one line every four mclk cycles, 0.2 lines per ns
 in func_f. A read lane returns two granules a cycle, so a four-granule line

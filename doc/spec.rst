@@ -158,7 +158,9 @@ asynchronous to lclk and synchronized on entry.
 #. The block resumes once both of its muxes report ``rate_req`` and
    ``rate_done`` is high: it lowers ``rate_hold`` and ``rate_idle``.
 #. The link layer lowers ``rate_done`` after it sees ``rate_idle`` low. The
-   block takes no new rate request until ``rate_done`` is low.
+   block takes no new rate request until ``rate_done`` is low and every
+   ``rate_held`` has fallen, so a stale answer never counts for the next
+   change.
 
 Credits are not touched by a rate change. The link layer may return credits
 only before step 2 and after step 5.
@@ -247,9 +249,9 @@ contents, and nothing is popped while ``sts_ready`` is low, so no status is
 lost or replayed. In the status table an entry whose status had arrived is
 simply freed. An entry that is expected and whose status has not arrived
 becomes stale, because its read is still in the controller. A status for a
-stale entry is dropped, counted as an orphan and clears the entry. The lclk
-copy of mrst_n also clears every stale entry, since the controllers forget
-their reads. lrst_n clears every lost entry, since its record has gone with the
+stale entry is dropped, counted as an orphan and clears the entry. When the lclk
+copy of mrst_n releases it clears every stale entry, since the controllers
+have forgotten their reads. lrst_n clears every lost entry, since its record has gone with the
 order queue.
 ``ord_ready`` stays low while any entry is stale, so an entry is never reused
 while an old read for it is outstanding. After ``ord_ready`` rises the link
@@ -388,8 +390,11 @@ Status and completion FIFOs
 Both FIFOs are written at mclk and read at lclk, with binary pointers inside
 each side and Gray-coded copies crossing through ``rpk_sync``. The status FIFO
 holds 8 words of entry, length, code and poison. The completion FIFO holds 4
-words of BID and BRESP. Both sides of both FIFOs are reset by ``mrst_n``
-(synchronized in each clock), never by ``lrst_n``. A full status FIFO stalls the
+words of BID and BRESP. Both sides of both FIFOs are reset by ``mrst_n``, never by ``lrst_n``. The
+read side takes the lclk copy of the reset. The write side takes that lclk
+copy brought back into mclk, so a write pointer is cleared only while its read
+side is in reset, and a running read side never sees it jump back. ``rready``
+and ``bready`` stay low until that copy releases. A full status FIFO stalls the
 line path, which in turn lowers ``rready``. The output registers (``sts_*``,
 ``cpl_*``) hold the head word, and a word is taken at an lclk edge where
 ``valid`` and ``ready`` are both high.
@@ -452,8 +457,11 @@ partition can deliver one status a cycle.
      - valid is set with length, code and poison
    * - stale
      - dropped, counted as an orphan, the entry is cleared
-   * - not expected, or already valid, or lost
+   * - not expected, or already valid
      - dropped, counted as an orphan, sticky flag ``orphan``
+   * - lost, or free while the lclk copy of mrst_n is asserted
+     - dropped and counted as an orphan, without the flag, since such a
+       status can legally pop around an mrst_n
 
 Release
 ^^^^^^^
@@ -556,8 +564,10 @@ the buffer is not empty and a credit is free.
 Flit output and credits
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-Each word with ``flit_valid`` high takes one credit. The credit counter is 0
-after lrst_n and counts up to ``CREDITS_MAX`` (16). Each lclk cycle with
+Each word with ``flit_valid`` high takes one credit, which is counted off at
+release, four cycles before the word leaves, because the read pipeline cannot
+stall. The credit counter is 0 after lrst_n and counts up to ``CREDITS_MAX``
+(16). Each lclk cycle with
 ``flit_credit`` high returns one credit. A credit returned with the counter at
 16 is dropped and sets the sticky flag ``credit_overflow``. A word sent and a
 credit returned in one cycle leave the counter unchanged.

@@ -220,9 +220,12 @@ module rpk_chan
   );
 
   // crossings into lclk
+  // the write sides take the lclk copy of the reset brought back into mclk,
+  // so a write pointer is cleared only while its read side is in reset and
+  // never seen to jump back by a running read side
   chan_sts_fifo u_sts_fifo (
     .wr_clk     (mclk),
-    .wr_rst_n   (mclk_rst_n),
+    .wr_rst_n   (lclk_rst_seen_n),
     .push       (sts_push),
     .push_entry (sts_push_entry),
     .push_len   (sts_push_len),
@@ -241,7 +244,7 @@ module rpk_chan
 
   chan_cpl_fifo u_cpl_fifo (
     .wr_clk   (mclk),
-    .wr_rst_n (mclk_rst_n),
+    .wr_rst_n (lclk_rst_seen_n),
     .push     (cpl_push),
     .push_id  (cpl_push_id),
     .push_resp(cpl_push_resp),

@@ -1,6 +1,3 @@
--- message model of records, reads, status, release, credits, resets and the
--- rate-change handshake, at two channels of two entries each
-
 const
   CHANNELS: 2;
   ENTRIES: 2;
@@ -714,9 +711,9 @@ begin
   end;
 end;
 
--- deadlock freedom: once the link layer stops sending records, resets and
--- rate requests, every path must end with every line out and every credit
--- back, so the check runs with stuck-state detection
+-- once the link layer stops sending records, resets and rate requests, every
+-- path must end with every line out and every credit back, and only that
+-- state keeps an enabled rule for the stuck-state detection
 rule "link layer stops"
   !draining
 ==>

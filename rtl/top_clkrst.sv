@@ -159,8 +159,9 @@ module top_clkrst (
           rate_state_next = RATE_DONE;
         end
       end
+      // a held answer left over from this change must not count for the next
       RATE_DONE: begin
-        if (~done_sync) begin
+        if (~done_sync & ~(|held_sync)) begin
           rate_state_next = RATE_RUN;
         end
       end

@@ -41,6 +41,8 @@ module top_apb (
   register_t   index;
   logic        known;
   logic        local_access;
+  logic        accept;
+  logic        setup_missed;
   logic        pending;
   logic        request;
   logic        acknowledge_sync;
@@ -83,6 +85,18 @@ module top_apb (
   // ID and erroneous accesses end in the first access cycle, the rest wait for lclk
   assign local_access = ~known | (index == REG_ID) | (apb_pwrite & (index != REG_ERROR));
 
+  // a transfer starts in its setup phase, or in its access phase when the
+  // setup phase fell inside prst_n, so that such a transfer still completes
+  assign accept = apb_psel & ~pending & ~apb_pready & (~apb_penable | setup_missed);
+
+  always_ff @(posedge pclk) begin
+    if (prst) begin
+      setup_missed <= 1'b1;
+    end else if (~apb_psel | accept) begin
+      setup_missed <= 1'b0;
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (prst) begin
       apb_pready <= 1'b0;
@@ -96,7 +110,7 @@ module top_apb (
         apb_pslverr <= 1'b0;
         apb_prdata <= '0;
       end
-      if (apb_psel & ~apb_penable) begin
+      if (accept) begin
         if (local_access) begin
           apb_pready <= 1'b1;
           apb_pslverr <= ~known | apb_pwrite;
@@ -119,7 +133,7 @@ module top_apb (
 
   // held steady while the request is up, so lclk can sample them
   always_ff @(posedge pclk) begin
-    if (apb_psel & ~apb_penable & ~local_access) begin
+    if (accept & ~local_access) begin
       request_index <= index;
       request_write <= apb_pwrite;
       request_clear <= apb_pwdata[3:1];

@@ -1,0 +1,51 @@
+# project simulation checks
+
+BUILD ?= build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS ?= $(BUILD)/checks
+
+# the kit's own cell models; the flow's dff.v and empty.v stand-ins redefine
+# some of them for Verilator and are left out
+CHECKS_KIT_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+CHECKS_MACRO_MODEL := sim/fakeregfile_64x64.v
+
+design_field = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+
+# a file named in CHECKS_REPLACE stands in for the design or bench file of the
+# same name, to try a check on a broken copy
+CHECKS_REPLACE ?=
+checks_swap = $(foreach file,$(1),$(or $(filter %/$(notdir $(file)),$(CHECKS_REPLACE)),$(file)))
+
+CHECKS_DESIGN_FILES = $(call checks_swap,$(call design_field,["files"]))
+CHECKS_BENCH_FILES = $(call checks_swap,$(call design_field,["bench"]["files"]))
+CHECKS_BENCH_TOP = $(call design_field,["bench"]["top"])
+CHECKS_BENCH_PLUSARGS = $(call design_field,["bench"]["plusargs"])
+
+CHECKS_ENV = KIT_CELLS="$(CHECKS_KIT_CELLS)" MACRO_MODEL="$(CHECKS_MACRO_MODEL)" \
+  DESIGN_FILES="$(CHECKS_DESIGN_FILES)" THREADS=$(THREADS)
+
+# four-state power-up, in F and R from each seed's clock phases
+XPROP_SEEDS ?= 1 2 3 4
+
+.PHONY: check-xprop
+check-xprop:
+	@$(CHECKS_ENV) CHECK_DIR=$(CHECKS)/xprop SEEDS="$(XPROP_SEEDS)" bash tests/xprop/run.sh
+
+# F to R and back in the project bench, with the block's mux pins watched too
+RATE_SEEDS ?= 1 2 3 4 5 6 7 8
+
+.PHONY: check-rate
+check-rate:
+	@$(CHECKS_ENV) CHECK_DIR=$(CHECKS)/rate SEEDS="$(RATE_SEEDS)" BENCH_TOP="$(CHECKS_BENCH_TOP)" \
+	  BENCH_FILES="$(CHECKS_BENCH_FILES)" BENCH_PLUSARGS="$(CHECKS_BENCH_PLUSARGS)" bash tests/rate/run.sh
+
+# release latency of head lines, each run as rate:seed:load percent
+LATENCY_RUNS ?= 0:1:35 0:2:60 1:3:35 1:4:60
+
+.PHONY: check-latency
+check-latency:
+	@$(CHECKS_ENV) CHECK_DIR=$(CHECKS)/latency RUNS="$(LATENCY_RUNS)" bash tests/latency/run.sh
+
+.PHONY: checks
+checks: check-xprop check-rate check-latency

@@ -31,7 +31,8 @@ FORCE:
 
 .PHONY: help
 help:
-	@echo "partition: synth-chan floorplan-chan place-chan views-chan picture-chan"
+	@echo "partition: synth-chan floorplan-chan place-chan cts-chan grt-chan route-chan final-chan"
+	@echo "           views-chan picture-chan routed-picture-chan signoff-chan"
 	@echo "checks:    check-floorplan ci-flow ci"
 	@echo "settings:  BUILD=$(BUILD) THREADS=$(THREADS) KIT_VT='$(KIT_VT)'"
 
@@ -42,11 +43,12 @@ CHAN_RTL ?= $(addprefix rtl/,rpk_pkg.sv rpk_sync.sv rpk_clkgate.sv \
   chan_sts_fifo.sv chan_cpl_fifo.sv rpk_chan.sv)
 CHAN_SDC_F ?= sdc/rpk_chan/func_f.sdc
 CHAN_SDC_R ?= sdc/rpk_chan/func_r.sdc
+CHAN_SDC_SHIFT ?= sdc/rpk_chan/shift.sdc
 CHAN_SDC_SHARED = $(filter-out %/func_f.sdc %/func_r.sdc %/shift.sdc,$(wildcard $(dir $(CHAN_SDC_F))*))
 CHAN_SDC = $(CHAN_SDC_F) $(CHAN_SDC_R) $(CHAN_SDC_SHARED)
 CHAN_SETTINGS := flow/rpk_chan/settings.tcl
 export CHAN_DIR := $(CHAN)
-export CHAN_SDC_F CHAN_SDC_R
+export CHAN_SDC_F CHAN_SDC_R CHAN_SDC_SHIFT
 
 KIT_TCL := flow/common/kit.tcl
 TIMING_TCL := flow/common/timing.tcl
@@ -119,35 +121,136 @@ $(CHAN)/reports/place_%.rpt: $(CHAN)/stamps/report_%
 place-chan: $(CHAN)/reports/place_func_f.rpt $(CHAN)/reports/place_func_r.rpt
 	@grep -H "worst setup slack" $^
 
-# abstract and timing views for the top, one corner a session
-CHAN_ABSTRACT_SOURCE ?= 3_place
+# clock trees, then timing repair at both corners on the trees
+CLOCK_TCL := flow/common/clock.tcl
 
-$(CHAN)/stamps/abstract: $(CHAN)/$(CHAN_ABSTRACT_SOURCE).odb flow/rpk_chan/abstract.tcl $(CHAN_SETTINGS) $(KIT_TCL) FORCE
+$(CHAN)/stamps/cts: $(CHAN)/3_place.odb flow/rpk_chan/cts.tcl $(CHAN_SETTINGS) \
+  $(KIT_TCL) $(TIMING_TCL) $(CLOCK_TCL) $(CHAN_SDC) FORCE
 	$(call stamp,$(KIT_SETTINGS))
 
-$(CHAN)/views/rpk_chan.lef: $(CHAN)/stamps/abstract
-	$(call openroad_stage,flow/rpk_chan/abstract.tcl,$(CHAN)/logs/4_abstract.log,SOURCE=$(CHAN_ABSTRACT_SOURCE))
+$(CHAN)/4_1_cts.odb: $(CHAN)/stamps/cts
+	$(call openroad_stage,flow/rpk_chan/cts.tcl,$(CHAN)/logs/4_1_cts.log)
 
-$(CHAN)/stamps/view_%: $(CHAN)/3_place.odb flow/rpk_chan/views.tcl $(CHAN_SETTINGS) \
-  $(KIT_TCL) $(TIMING_TCL) $(CHAN_SDC) FORCE
+# hold in shift, whose constraints the session above can't hold as well
+$(CHAN)/stamps/cts_shift: $(CHAN)/4_1_cts.odb flow/rpk_chan/cts_shift.tcl $(CHAN_SETTINGS) \
+  $(KIT_TCL) $(TIMING_TCL) $(CHAN_SDC_SHIFT) $(CHAN_SDC_SHARED) FORCE
+	$(call stamp,$(KIT_SETTINGS))
+
+$(CHAN)/4_cts.odb: $(CHAN)/stamps/cts_shift
+	$(call openroad_stage,flow/rpk_chan/cts_shift.tcl,$(CHAN)/logs/4_2_cts_shift.log)
+
+.PHONY: cts-chan
+cts-chan: $(CHAN)/4_cts.odb
+	@cat $(CHAN)/reports/cts_tree.rpt $(CHAN)/reports/cts_timing.rpt $(CHAN)/reports/cts_shift_timing.rpt
+
+# global route and repair on its wires, then detailed route and fill
+$(CHAN)/stamps/grt: $(CHAN)/4_cts.odb flow/rpk_chan/grt.tcl $(CHAN_SETTINGS) \
+  $(KIT_TCL) $(TIMING_TCL) $(CLOCK_TCL) $(CHAN_SDC) FORCE
+	$(call stamp,$(KIT_SETTINGS))
+
+$(CHAN)/5_1_grt.odb: $(CHAN)/stamps/grt
+	$(call openroad_stage,flow/rpk_chan/grt.tcl,$(CHAN)/logs/5_1_grt.log)
+
+.PHONY: grt-chan
+grt-chan: $(CHAN)/5_1_grt.odb
+	@cat $(CHAN)/reports/grt_tree.rpt $(CHAN)/reports/grt_timing.rpt
+
+$(CHAN)/stamps/route: $(CHAN)/5_1_grt.odb flow/rpk_chan/route.tcl $(CHAN_SETTINGS) $(KIT_TCL) FORCE
+	$(call stamp,$(KIT_SETTINGS))
+
+$(CHAN)/5_route.odb: $(CHAN)/stamps/route
+	$(call openroad_stage,flow/rpk_chan/route.tcl,$(CHAN)/logs/5_2_route.log)
+
+.PHONY: route-chan
+route-chan: $(CHAN)/5_route.odb
+
+# final database, netlist and parasitics, then the timing of each mode
+CHAN_MODES := func_f func_r shift
+
+$(CHAN)/stamps/final: $(CHAN)/5_route.odb flow/rpk_chan/final.tcl $(CHAN_SETTINGS) \
+  $(KIT_TCL) $(TIMING_TCL) $(CLOCK_TCL) $(CHAN_SDC) FORCE
+	$(call stamp,$(KIT_SETTINGS))
+
+$(CHAN)/final.odb: $(CHAN)/stamps/final
+	$(call openroad_stage,flow/rpk_chan/final.tcl,$(CHAN)/logs/6_final.log)
+
+$(CHAN)/stamps/final_%: $(CHAN)/final.odb flow/rpk_chan/final_report.tcl $(CHAN_SETTINGS) \
+  $(KIT_TCL) $(TIMING_TCL) $(CLOCK_TCL) $(CHAN_SDC) $(CHAN_SDC_SHIFT) FORCE
 	$(call stamp,$(KIT_SETTINGS) $*)
 
+$(CHAN)/reports/final_%.rpt: $(CHAN)/stamps/final_%
+	$(call openroad_stage,flow/rpk_chan/final_report.tcl,$(CHAN)/logs/6_report_$*.log,MODE=$*)
+
+# The stream takes the kit's cells as instances. KLayout reads the LEFs from
+# the DEF's folder, so the technology file names them from there.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(KIT_VT),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef)
+KIT_GDS = $(foreach vt,$(KIT_VT),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a.gds)
+KLAYOUT ?= klayout
+
+$(CHAN)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KIT_LEFS) --reference-dir $(CHAN)
+
+$(CHAN)/final.gds: $(CHAN)/final.odb $(CHAN)/klayout.lyt
+	$(KLAYOUT) -zz -rd design_name=rpk_chan -rd in_def=$(CHAN)/final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(CHAN)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CHAN)/logs/6_gds.log
+
+.PHONY: final-chan
+final-chan: $(CHAN)/final.gds $(foreach mode,$(CHAN_MODES),$(CHAN)/reports/final_$(mode).rpt) views-chan
+	@cat $(CHAN)/reports/final_tree.rpt $(foreach mode,$(CHAN_MODES),$(CHAN)/reports/final_$(mode).rpt) | grep corner
+
+# abstract and timing views for the top, one corner a session, from the
+# final database unless an earlier one is named for an early top
+CHAN_VIEW_SOURCE ?= final
+
+$(CHAN)/stamps/abstract: $(CHAN)/$(CHAN_VIEW_SOURCE).odb flow/rpk_chan/abstract.tcl $(CHAN_SETTINGS) $(KIT_TCL) FORCE
+	$(call stamp,$(KIT_SETTINGS) $(CHAN_VIEW_SOURCE))
+
+$(CHAN)/views/rpk_chan.lef: $(CHAN)/stamps/abstract
+	$(call openroad_stage,flow/rpk_chan/abstract.tcl,$(CHAN)/logs/7_abstract.log,SOURCE=$(CHAN_VIEW_SOURCE))
+
+$(CHAN)/stamps/view_%: $(CHAN)/$(CHAN_VIEW_SOURCE).odb flow/rpk_chan/views.tcl $(CHAN_SETTINGS) \
+  $(KIT_TCL) $(TIMING_TCL) $(CHAN_SDC) FORCE
+	$(call stamp,$(KIT_SETTINGS) $(CHAN_VIEW_SOURCE) $*)
+
 $(CHAN)/views/rpk_chan_%.lib: $(CHAN)/stamps/view_%
-	$(call openroad_stage,flow/rpk_chan/views.tcl,$(CHAN)/logs/4_view_$*.log,CORNER=$*)
+	$(call openroad_stage,flow/rpk_chan/views.tcl,$(CHAN)/logs/7_view_$*.log,CORNER=$* SOURCE=$(CHAN_VIEW_SOURCE))
 
 .PHONY: views-chan
 views-chan: $(CHAN)/views/rpk_chan.lef $(addprefix $(CHAN)/views/rpk_chan_,slow.lib typical.lib fast.lib)
 
-# picture of the placed partition
-$(CHAN)/stamps/picture: $(CHAN)/3_place.odb flow/rpk_chan/picture.tcl $(KIT_TCL) flow/common/picture.tcl FORCE
-	$(call stamp,$(KIT_SETTINGS))
+# pictures of the placed and the routed partition
+$(CHAN)/stamps/picture_placed: $(CHAN)/3_place.odb flow/rpk_chan/picture.tcl $(KIT_TCL) flow/common/picture.tcl FORCE
+	$(call stamp,$(KIT_SETTINGS) placed)
 
-$(CHAN)/rpk_chan_placed.png: $(CHAN)/stamps/picture
-	$(call openroad_stage,flow/rpk_chan/picture.tcl,$(CHAN)/logs/4_picture.log,QT_QPA_PLATFORM=offscreen)
+# the routed picture is kept small for the README
+CHAN_ROUTED_WIDTH := 320
+
+$(CHAN)/stamps/picture_routed: $(CHAN)/final.odb flow/rpk_chan/picture.tcl $(KIT_TCL) flow/common/picture.tcl FORCE
+	$(call stamp,$(KIT_SETTINGS) routed $(CHAN_ROUTED_WIDTH))
+
+$(CHAN)/rpk_chan_placed.png: $(CHAN)/stamps/picture_placed
+	$(call openroad_stage,flow/rpk_chan/picture.tcl,$(CHAN)/logs/4_picture.log,QT_QPA_PLATFORM=offscreen SOURCE=3_place NAME=placed WIDTH=640)
+
+$(CHAN)/rpk_chan_routed.png: $(CHAN)/stamps/picture_routed
+	$(call openroad_stage,flow/rpk_chan/picture.tcl,$(CHAN)/logs/7_picture.log,QT_QPA_PLATFORM=offscreen SOURCE=final NAME=routed WIDTH=$(CHAN_ROUTED_WIDTH))
 
 .PHONY: picture-chan
 picture-chan: $(CHAN)/rpk_chan_placed.png
 	cp $< runs/rpk_chan_placed.png
+
+.PHONY: routed-picture-chan
+routed-picture-chan: $(CHAN)/rpk_chan_routed.png
+	cp $< runs/rpk_chan_routed.png
+
+# sign-off of the routed partition, which takes many minutes
+.PHONY: signoff-chan
+signoff-chan: final-chan
+	$(SIGNOFF) run signoff/rpk_chan.toml -j $(THREADS) --out $(BUILD)/signoff_chan
 
 # floorplan and scan targets on the placed partition
 CHAN_CHECK_DB ?= $(CHAN)/3_place.odb
@@ -165,17 +268,15 @@ ci-flow: place-chan check-floorplan
 clean-chan:
 	rm -rf $(CHAN)
 
-# other parts of the flow add their CI targets to CI_TARGETS
-CI_TARGETS := ci-flow
 -include mk/model.mk
 -include flow/rpk_top/rules.mk
+-include mk/checks.mk
 
-# CI of a landing: signoff's lock, design and bench checks on every level,
-# the flow through placement, and signoff's early run on the placed partition
+# CI of a landing: signoff's function checks on both levels, the partition
+# through placement with its floorplan check, the top's synthesis, and
+# signoff's early run on each level
 SIGNOFF ?= signoff
-CI_LEVELS := signoff/rpk_chan.toml signoff/rpk_top.toml
 
 .PHONY: ci
-ci: $(CI_TARGETS)
-	for level in $(CI_LEVELS); do $(SIGNOFF) run $$level --only lock,design,bench; done
-	$(SIGNOFF) run signoff/rpk_chan.toml --early $(CHAN)/3_place.odb
+ci:
+	scripts/ci.sh

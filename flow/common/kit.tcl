@@ -18,13 +18,34 @@ proc read_kit_lefs {} {
 }
 
 # the corner is the kit's SS, TT or FF, in the releases that the platform reads
-proc read_kit_liberty {corner} {
+proc kit_liberty_files {corner} {
   global kit_dir kit_vts
-  source $kit_dir/liberty_suppressions.tcl
   set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+  set files {}
   foreach vt $kit_vts {
     dict for {group release} $releases {
-      read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+      lappend files $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+    }
+  }
+  return $files
+}
+
+proc read_kit_liberty {corner} {
+  global kit_dir
+  source $kit_dir/liberty_suppressions.tcl
+  foreach file [kit_liberty_files $corner] {
+    read_liberty $file
+  }
+}
+
+# corners maps the flow's names to the kit's, as in {slow SS fast FF}
+proc read_kit_corners {corners} {
+  global kit_dir
+  source $kit_dir/liberty_suppressions.tcl
+  define_corners {*}[dict keys $corners]
+  dict for {name corner} $corners {
+    foreach file [kit_liberty_files $corner] {
+      read_liberty -corner $name $file
     }
   }
 }

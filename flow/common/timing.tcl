@@ -86,3 +86,23 @@ proc report_mode_timing {mode report} {
   report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 >> $report
 }
+
+# Worst setup and hold slack and total negative slack at each corner that
+# the session holds, one line each.
+proc report_stage_timing {stage report} {
+  set lines {}
+  foreach corner [sta::get_scenes] {
+    set scene [sta::find_scene $corner]
+    set values {}
+    foreach side {max min} {
+      lappend values [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
+      lappend values [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+    }
+    lappend lines [format "%s corner %s: setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" \
+      $stage $corner {*}$values]
+  }
+  puts [join $lines \n]
+  set file [open $report w]
+  puts $file [join $lines \n]
+  close $file
+}

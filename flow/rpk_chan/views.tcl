@@ -3,7 +3,14 @@ source flow/common/timing.tcl
 source flow/rpk_chan/settings.tcl
 
 set corner $::env(CORNER)
-read_kit_design [dict get {slow SS typical TT fast FF} $corner] $::env(CHAN_DIR)/3_place.odb
+set source $::env(SOURCE)
+read_kit_design [dict get {slow SS typical TT fast FF} $corner] $::env(CHAN_DIR)/$source.odb
+
+# the routed partition is timed on its extracted wires, with its own tree
+if {$source eq "final"} {
+  read_spef $::env(CHAN_DIR)/views/$design.spef
+  set ::clock_tree_built 1
+}
 
 # write_timing_model folds each port's driving cell into every arc, so the
 # views are written with the SDC's port drivers left out.
@@ -15,8 +22,10 @@ read_mode_sdc $::env(CHAN_SDC_F)
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
-set_chan_routing
-estimate_parasitics -placement
+if {$source ne "final"} {
+  set_chan_routing
+  estimate_parasitics -placement
+}
 file mkdir $::env(CHAN_DIR)/views
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(CHAN_DIR)/views/${design}_$corner.lib

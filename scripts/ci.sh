@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# landing checks: signoff's function checks, the partition flow through
+# placement with its floorplan check, and signoff's early run on each level
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -n 30 "$out/$name.log"
+  fi
+}
+
+# signoff's verdict must be PARTIAL or PASS, never FAIL, ERROR or missing
+verdict() {
+  local log=$1
+  shift
+  "$@" > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL)' "$log"
+}
+
+function_checks() {
+  verdict "$out/top_function.out" signoff run signoff/rpk_top.toml \
+    --only lock,design,bench,coverage,mutants --out "$out/top_function"
+}
+
+partition_function() {
+  verdict "$out/chan_function.out" signoff run signoff/rpk_chan.toml \
+    --only lock,design,bench --out "$out/chan_function"
+}
+
+flow_checks() {
+  make ci-flow views-chan synth-top
+}
+
+chan_early() {
+  verdict "$out/chan_early.out" signoff run signoff/rpk_chan.toml \
+    --early build/rpk_chan/3_place.odb --out "$out/chan_early"
+}
+
+top_early() {
+  verdict "$out/top_early.out" signoff run signoff/rpk_top.toml \
+    --early build/rpk_top/synth.v --out "$out/top_early"
+}
+
+# the function checks run beside the flow
+step top_function function_checks &
+function_pid=$!
+step chan_function partition_function
+step flow flow_checks
+step chan_early chan_early
+step top_early top_early
+wait $function_pid
+
+# the background step's count is seen only through its log
+if grep -q '^SIGNOFF \(PASS\|PARTIAL\)' "$out/top_function.out" 2>/dev/null; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  failures="$failures top_function"
+fi
+
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -901,49 +901,92 @@ module rpk_top
     .rdata(ordmem_rdata)
   );
 
+  // order queue, status table and release
+  logic [1:0]                                arrival_valid;
+  logic [1:0][7:0]                           arrival_index;
+  logic [1:0]                                record_in_use;
+  logic [8:0]                                order_tail;
+  logic [1:0]                                free_valid;
+  logic [1:0][7:0]                           free_index;
+  logic [1:0][7:0]                           lookup_index;
+  logic [1:0]                                lookup_ready;
+  logic [1:0][2:0]                           lookup_len;
+  logic [1:0][3:0]                           lookup_code;
+  logic [1:0]                                lookup_poison;
+
   top_order u_order (
-    .lclk             (lclk),
-    .lrst             (lrst),
-    .mlost            (mlost),
-    .hold             (rate_hold),
-    .ord_valid        (ord_valid),
-    .ord_tag          (ord_tag),
-    .ord_chan         (ord_chan),
-    .ord_entry        (ord_entry),
-    .ord_ready        (ord_ready),
-    .ordmem_wen       (ordmem_wen),
-    .ordmem_waddr     (ordmem_waddr),
-    .ordmem_wdata     (ordmem_wdata),
-    .ordmem_wmask     (ordmem_wmask),
-    .flag_dup_record  (flag_dup_record)
+    .lclk           (lclk),
+    .lrst           (lrst),
+    .mlost          (mlost),
+    .hold           (rate_hold),
+    .ord_valid      (ord_valid),
+    .ord_tag        (ord_tag),
+    .ord_chan       (ord_chan),
+    .ord_entry      (ord_entry),
+    .ord_ready      (ord_ready),
+    .arrival_valid  (arrival_valid),
+    .arrival_index  (arrival_index),
+    .record_in_use  (record_in_use),
+    .stale_any      (stale_any),
+    .ordmem_wen     (ordmem_wen),
+    .ordmem_waddr   (ordmem_waddr),
+    .ordmem_wdata   (ordmem_wdata),
+    .ordmem_wmask   (ordmem_wmask),
+    .order_tail     (order_tail),
+    .flag_dup_record(flag_dup_record)
   );
 
   top_status u_status (
-    .lclk       (lclk),
-    .lrst       (lrst),
-    .mlost      (mlost),
-    .sts_valid  (sts_valid),
-    .sts_ready  (sts_ready),
-    .sts_entry  (sts_entry),
-    .sts_len    (sts_len),
-    .sts_code   (sts_code),
-    .sts_poison (sts_poison),
-    .ev_orphans (ev_orphans),
-    .flag_orphan(flag_orphan),
-    .stale_any  (stale_any)
+    .lclk         (lclk),
+    .lrst         (lrst),
+    .mlost        (mlost),
+    .scan_en      (scan_en),
+    .arrival_valid(arrival_valid),
+    .arrival_index(arrival_index),
+    .record_in_use(record_in_use),
+    .sts_valid    (sts_valid),
+    .sts_ready    (sts_ready),
+    .sts_entry    (sts_entry),
+    .sts_code     (sts_code),
+    .sts_poison   (sts_poison),
+    .free_valid   (free_valid),
+    .free_index   (free_index),
+    .lookup_index (lookup_index),
+    .lookup_ready (lookup_ready),
+    .lookup_len   (lookup_len),
+    .lookup_code  (lookup_code),
+    .lookup_poison(lookup_poison),
+    .ev_orphans   (ev_orphans),
+    .flag_orphan  (flag_orphan),
+    .stale_any    (stale_any)
   );
 
   top_release u_release (
     .lclk          (lclk),
     .lrst          (lrst),
+    .mlost         (mlost),
     .hold          (rate_hold),
     .credit_ok     (credit_ok),
-    .cpl_head_valid(cpl_head_valid),
-    .cpl_head      (cpl_head),
-    .cpl_take      (cpl_take),
+    .sts_valid     (sts_valid),
+    .sts_ready     (sts_ready),
+    .sts_entry     (sts_entry),
+    .sts_len       (sts_len),
+    .sts_code      (sts_code),
+    .sts_poison    (sts_poison),
+    .order_tail    (order_tail),
     .ordmem_ren    (ordmem_ren),
     .ordmem_raddr  (ordmem_raddr),
     .ordmem_rdata  (ordmem_rdata),
+    .free_valid    (free_valid),
+    .free_index    (free_index),
+    .lookup_index  (lookup_index),
+    .lookup_ready  (lookup_ready),
+    .lookup_len    (lookup_len),
+    .lookup_code   (lookup_code),
+    .lookup_poison (lookup_poison),
+    .cpl_head_valid(cpl_head_valid),
+    .cpl_head      (cpl_head),
+    .cpl_take      (cpl_take),
     .word          (word),
     .word_fire     (word_fire),
     .ev_lines      (ev_lines),

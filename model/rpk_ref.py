@@ -5,8 +5,10 @@ import argparse
 import random
 import sys
 
+MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
 MASK128 = (1 << 128) - 1
+MASK512 = (1 << 512) - 1
 
 CODE_ZERO = 0x0
 CODE_REPEAT = 0x1
@@ -18,6 +20,8 @@ CODE_RAW = 0xF
 
 # width, code and granules of each delta code, narrowest first
 DELTA_CODES = ((8, CODE_DELTA8, 1), (16, CODE_DELTA16, 2), (32, CODE_DELTA32, 3))
+WIDTHS = tuple(width for width, _, _ in DELTA_CODES)
+WIDTH_CODES = {width: code for width, code, _ in DELTA_CODES}
 
 CODE_NAMES = {
     CODE_ZERO: "ZERO",
@@ -28,6 +32,11 @@ CODE_NAMES = {
     CODE_LOST: "LOST",
     CODE_RAW: "RAW",
 }
+
+# the bench holds at most this many vectors
+VECTORS_MAX = 1024
+
+FORMAT_LINE = "// one vector a line: code[3:0], length[3:0], granules[511:0], line[511:0]\n"
 
 
 def split_words(line):
@@ -50,10 +59,54 @@ def cut_granules(stream, length):
     return [(stream >> (128 * g)) & MASK128 for g in range(length)]
 
 
+def join_granules(granules):
+    stream = 0
+    for g, granule in enumerate(granules):
+        stream |= granule << (128 * g)
+    return stream
+
+
+def word_fits(delta, width):
+    return -(1 << (width - 1)) <= to_signed64(delta) <= (1 << (width - 1)) - 1
+
+
 def delta_fits(deltas, width):
-    low = -(1 << (width - 1))
-    high = (1 << (width - 1)) - 1
-    return all(low <= to_signed64(d) <= high for d in deltas)
+    return all(word_fits(delta, width) for delta in deltas)
+
+
+def fit_table(words, base_candidates):
+    """fits[candidate, width] holds one flag a word."""
+    fits = {}
+    for candidate in range(base_candidates):
+        for width in WIDTHS:
+            fits[candidate, width] = [word_fits(word - words[candidate], width) for word in words]
+    return fits
+
+
+def select(fits, base_candidates):
+    """The narrowest fitting width, and for it the lowest candidate, or None."""
+    for width in WIDTHS:
+        for candidate in range(base_candidates):
+            if all(fits[candidate, width]):
+                return width, candidate
+    return None
+
+
+def delta_stream(words, candidate, width):
+    base = words[candidate]
+    stream = base
+    for i, word in enumerate(words):
+        stream |= ((word - base) & ((1 << width) - 1)) << (64 + width * i)
+    return stream
+
+
+def encode_words(words, base_candidates, fits):
+    choice = select(fits, base_candidates)
+    if choice is None:
+        return CODE_RAW, 4, cut_granules(join_words(words), 4)
+    width, candidate = choice
+    _, code, length = DELTA_CODES[WIDTHS.index(width)]
+    return code, length, cut_granules(delta_stream(words, candidate, width), length)
 
 
 def encode(line, base_candidates=2, poison=False):
@@ -67,26 +120,20 @@ def encode(line, base_candidates=2, poison=False):
     words = split_words(line)
     if all(word == words[0] for word in words):
         return CODE_REPEAT, 1, [words[0]]
+    return encode_words(words, base_candidates, fit_table(words, base_candidates))
 
-    for width, code, length in DELTA_CODES:
-        for candidate in range(base_candidates):
-            base = words[candidate]
-            deltas = [(word - base) & MASK64 for word in words]
-            if not delta_fits(deltas, width):
-                continue
-            stream = base
-            for i, delta in enumerate(deltas):
-                stream |= (delta & ((1 << width) - 1)) << (64 + width * i)
-            return code, length, cut_granules(stream, length)
 
-    return CODE_RAW, 4, cut_granules(line, 4)
+def encode_flipped(line, base_candidates, candidate, width, word):
+    """Encode with the fit flag of one word for one candidate and width inverted."""
+    words = split_words(line)
+    fits = fit_table(words, base_candidates)
+    fits[candidate, width][word] = not fits[candidate, width][word]
+    return encode_words(words, base_candidates, fits)
 
 
 def decode(code, granules):
     """Rebuild a line from its code and granules, as the host does."""
-    stream = 0
-    for g, granule in enumerate(granules):
-        stream |= granule << (128 * g)
+    stream = join_granules(granules)
     if code == CODE_ZERO:
         return 0
     if code == CODE_REPEAT:
@@ -107,6 +154,107 @@ def decode(code, granules):
 
 
 # line generation
+
+class Vector:
+    """A line and what its construction promises about its encoding."""
+
+    def __init__(self, line, code=None, base=None, not_codes=(), target=None, borrow=None, fitting=None):
+        self.line = line
+        self.code = code
+        self.base = base
+        self.not_codes = not_codes
+        # (candidate, width, word): that word's fit flag alone decides the encoding
+        self.target = target
+        self.borrow = borrow
+        # (width, candidates): exactly these candidates fit the width, and none fits a narrower one
+        self.fitting = fitting
+
+
+def boundary_delta(width, fits, sign):
+    half = 1 << (width - 1)
+    if fits:
+        return half - 1 if sign > 0 else -half
+    return half if sign > 0 else -half - 1
+
+
+def boundary_vector(rng, base_candidates, candidate, width, word, fits, sign, borrow):
+    """Word `word` lies just inside or just outside `width` from `candidate`, and the other words are narrow.
+
+    The other candidate words and one more word lie on the other side of the base, so that no other
+    candidate fits `width` and the fit flag of this one word decides the code.
+    """
+    delta = boundary_delta(width, fits, sign)
+    low = delta & MASK32
+
+    # the low-half subtract of the word borrows when base.low + low carries out of bit 31
+    if borrow:
+        base_low = rng.randint((1 << 32) - low, MASK32)
+    else:
+        base_low = rng.randint(0, (1 << 32) - low - 1)
+    base_high = rng.choice((rng.getrandbits(32), rng.getrandbits(32), 0, MASK32, 1 << 31, (1 << 31) - 1))
+    base = (base_high << 32) | base_low
+
+    deltas = [rng.randint(-63, 63) for _ in range(8)]
+    deltas[candidate] = 0
+    deltas[word] = delta
+    others = [j for j in range(8) if j not in (candidate, word)]
+    for j in others:
+        if j < base_candidates:
+            deltas[j] = -sign * rng.randint(1, 63)
+    anchor = rng.choice([j for j in others if j >= base_candidates])
+    deltas[anchor] = -sign * rng.randint(2, 63)
+
+    words = [(base + d) & MASK64 for d in deltas]
+    if fits:
+        code, base_word = WIDTH_CODES[width], words[candidate]
+    else:
+        code, base_word = (WIDTH_CODES[2 * width] if width < 32 else CODE_RAW), None
+    return Vector(join_words(words), code=code, base=base_word, target=(candidate, width, word),
+                  borrow=(candidate, word, borrow))
+
+
+def boundary_vectors(rng, base_candidates):
+    vectors = []
+    for candidate in range(base_candidates):
+        for width in WIDTHS:
+            for word in range(8):
+                if word == candidate:
+                    continue
+                for fits in (True, False):
+                    for sign in (1, -1):
+                        for borrow in (False, True):
+                            vectors.append(boundary_vector(rng, base_candidates, candidate, width, word,
+                                                           fits, sign, borrow))
+    return vectors
+
+
+def edge_vectors(rng):
+    vectors = [Vector(0, code=CODE_ZERO)]
+
+    # repeated words at the ends of the signed and unsigned ranges
+    for word in (1, MASK64, 1 << 63, (1 << 63) - 1, MASK32, MASK32 << 32, rng.getrandbits(64)):
+        vectors.append(Vector(join_words([word] * 8), code=CODE_REPEAT, base=word))
+
+    # one word off a repeat by one, in the high half only, or in the sign bit
+    for word in range(1, 8):
+        repeated = rng.choice((rng.getrandbits(64), 0, MASK64, MASK32, 1 << 32))
+        for change, code in ((1, CODE_DELTA8), (-1, CODE_DELTA8), (1 << 32, CODE_RAW), (1 << 63, CODE_RAW)):
+            words = [repeated] * 8
+            words[word] = (repeated + change) & MASK64
+            vectors.append(Vector(join_words(words), code=code,
+                                  base=repeated if code == CODE_DELTA8 else None))
+
+    # deltas of one that wrap around 2**64 or cross the sign, then deltas of -2**63
+    for first, rest in ((0, MASK64), (MASK64, 0), ((1 << 63) - 1, 1 << 63), (1 << 63, (1 << 63) - 1)):
+        vectors.append(Vector(join_words([first] + [rest] * 7), code=CODE_DELTA8, base=first))
+    vectors.append(Vector(join_words([0, 1 << 63] * 4), code=CODE_RAW))
+
+    # a single bit set, which is neither zero nor a repeat
+    for word in (0, 3, 7):
+        for bit in (0, 6, 7, 15, 31, 32, 63):
+            vectors.append(Vector(1 << (64 * word + bit), not_codes=(CODE_ZERO, CODE_REPEAT)))
+    return vectors
+
 
 def delta_line(rng, width, base_index=0, boundary=None):
     """Words within width bits of word base_index, at least one of them needing the width."""
@@ -138,97 +286,188 @@ def shifted_base_line(rng, width, base_index):
     return join_words([(base + d) & MASK64 for d in deltas])
 
 
-def generate_lines(seed, count):
+def random_vectors(rng, base_candidates, count):
+    vectors = []
+    while len(vectors) < count:
+        kind = len(vectors) % 8
+        if kind < 3:
+            line = delta_line(rng, WIDTHS[kind], rng.randrange(base_candidates))
+        elif kind < 5 and base_candidates > 1:
+            line = shifted_base_line(rng, WIDTHS[kind - 3], rng.randrange(1, base_candidates))
+        elif kind == 5:
+            line = join_words([rng.getrandbits(64)] * 8)
+        else:
+            line = rng.getrandbits(512)
+        vectors.append(Vector(line))
+    return vectors
+
+
+def shared_width_vector(rng, base_candidates, width, fitting):
+    """Exactly the candidates in `fitting` fit `width`, each with its own base word.
+
+    In units of 2**width/256 from the base, the fitting candidates and the other words lie within 26,
+    one more word lies at -29 units less 1, and every other candidate word at 100 to 101 units.
+    """
+    unit = 1 << (width - 8)
+    base = rng.getrandbits(64)
+    positions = rng.sample(range(-26 * unit, 26 * unit + 1), 8)
+    anchor = rng.choice(range(base_candidates, 8))
+    positions[anchor] = -29 * unit - 1
+    for candidate in range(base_candidates):
+        if candidate not in fitting:
+            positions[candidate] = 100 * unit + rng.randint(0, unit)
+    words = [(base + position) & MASK64 for position in positions]
+    return Vector(join_words(words), code=WIDTH_CODES[width], base=words[min(fitting)],
+                  fitting=(width, tuple(sorted(fitting))))
+
+
+def shared_width_vectors(rng, base_candidates):
+    vectors = []
+    sets = {1: [], 2: [(0, 1)], 3: [(0, 1), (0, 2), (1, 2), (0, 1, 2)]}[base_candidates]
+    for width in WIDTHS:
+        for fitting in sets:
+            for _ in range(2):
+                vectors.append(shared_width_vector(rng, base_candidates, width, fitting))
+    return vectors
+
+
+def generate_vectors(base_candidates, seed, random_count):
     rng = random.Random(seed)
-    lines = [0]
-
-    # repeated words, including the sign bit set
-    for _ in range(count // 10):
-        word = rng.getrandbits(64) | 1
-        if rng.getrandbits(1):
-            word |= 1 << 63
-        lines.append(join_words([word] * 8))
-
-    # deltas from candidate 0, inside and at both ends of each width
-    for width, _, _ in DELTA_CODES:
-        low = -(1 << (width - 1))
-        high = (1 << (width - 1)) - 1
-        for boundary in (low, high, None, None):
-            lines.append(delta_line(rng, width, 0, boundary))
-        for _ in range(count // 10):
-            lines.append(delta_line(rng, width, 0))
-
-    # one past either end of a width moves the line to the next code
-    for width, _, _ in DELTA_CODES:
-        for boundary in (-(1 << (width - 1)) - 1, 1 << (width - 1)):
-            lines.append(delta_line(rng, width, 0, boundary))
-
-    # deltas that wrap around 2**64
-    for width, _, _ in DELTA_CODES:
-        base = MASK64 - rng.randint(0, 3)
-        words = [(base + rng.randint(1, (1 << (width - 1)) - 1)) & MASK64 for _ in range(8)]
-        words[0] = base
-        lines.append(join_words(words))
-
-    # lines that only a higher candidate makes narrow
-    for width in (8, 16):
-        for base_index in (1, 2):
-            for _ in range(count // 40):
-                lines.append(shifted_base_line(rng, width, base_index))
-
-    # incompressible lines fill the rest
-    while len(lines) < count:
-        lines.append(rng.getrandbits(512))
-
-    return lines[:count]
+    vectors = edge_vectors(rng)
+    vectors += boundary_vectors(rng, base_candidates)
+    vectors += shared_width_vectors(rng, base_candidates)
+    vectors += random_vectors(rng, base_candidates, random_count)
+    if len(vectors) > VECTORS_MAX:
+        raise ValueError(f"{len(vectors)} vectors, more than the bench's {VECTORS_MAX}")
+    return vectors
 
 
-def write_vectors(out, lines, base_candidates, command):
+def vector_value(line, base_candidates):
+    code, length, granules = encode(line, base_candidates)
+    return (code << 1028) | (length << 1024) | (join_granules(granules) << 512) | line
+
+
+def generate_command(base_candidates, seed, random_count, out):
+    return (f"python3 model/rpk_ref.py generate --base-candidates {base_candidates}"
+            f" --seed {seed} --random {random_count} --out {out}")
+
+
+def write_vectors(out, vectors, base_candidates, command):
     out.write(f"// generated by {command}\n")
-    out.write("// one vector a line: code[3:0], length[3:0], granules[511:0], line[511:0]\n")
-    for line in lines:
-        code, length, granules = encode(line, base_candidates)
-        stream = 0
-        for g, granule in enumerate(granules):
-            stream |= granule << (128 * g)
-        value = (code << 1028) | (length << 1024) | (stream << 512) | line
-        out.write(f"{value:0258x}\n")
+    out.write(FORMAT_LINE)
+    for vector in vectors:
+        out.write(f"{vector_value(vector.line, base_candidates):0258x}\n")
+
+
+def header_option(header, name):
+    words = header.split()
+    if name not in words or words.index(name) + 1 >= len(words):
+        return None
+    try:
+        return int(words[words.index(name) + 1])
+    except ValueError:
+        return None
+
+
+def length_classes(values):
+    classes = [0] * 5
+    for value in values:
+        length = (value >> 1024) & 0xF
+        if length <= 4:
+            classes[length] += 1
+    return classes
 
 
 def check_vectors(path):
-    """Re-encode every vector of a file written by generate and count the mismatches."""
+    """Check a vector file against the encoder and against its own generator line."""
     failures = 0
-    base_candidates = None
     with open(path) as vectors:
         header = vectors.readline()
-        if header.startswith("// generated by") and "--base-candidates" in header:
-            base_candidates = int(header.split("--base-candidates")[1].split()[0])
-        if base_candidates is None:
-            print(f"FAIL {path}: no generator line with --base-candidates")
-            return 1
-        count = 0
-        for number, text in enumerate(vectors, start=2):
-            text = text.strip()
-            if not text or text.startswith("//"):
-                continue
+        texts = list(enumerate(vectors, start=2))
+
+    base_candidates = header_option(header, "--base-candidates")
+    seed = header_option(header, "--seed")
+    random_count = header_option(header, "--random")
+    if not header.startswith("// generated by") or None in (base_candidates, seed, random_count):
+        print(f"FAIL {path}: the first line does not give --base-candidates, --seed and --random")
+        return 1
+
+    values = []
+    for number, text in texts:
+        text = text.strip()
+        if not text or text.startswith("//"):
+            continue
+        try:
             value = int(text, 16)
-            line = value & ((1 << 512) - 1)
-            stream = (value >> 512) & ((1 << 512) - 1)
-            code, length, granules = encode(line, base_candidates)
-            expected = 0
-            for g, granule in enumerate(granules):
-                expected |= granule << (128 * g)
-            if (value >> 1028, (value >> 1024) & 0xF, stream) != (code, length, expected):
-                failures += 1
-                print(f"FAIL {path}:{number}: expected code {code:#x} length {length}")
-            count += 1
-    if count == 0:
-        print(f"FAIL {path}: no vectors")
+        except ValueError:
+            print(f"FAIL {path}:{number}: not a hex vector")
+            failures += 1
+            continue
+        line = value & MASK512
+        if value != vector_value(line, base_candidates):
+            code, length, _ = encode(line, base_candidates)
+            print(f"FAIL {path}:{number}: expected code {code:#x} length {length}")
+            failures += 1
+        values.append(value)
+
+    # the file must be exactly what its generator line writes
+    expected = [vector_value(vector.line, base_candidates)
+                for vector in generate_vectors(base_candidates, seed, random_count)]
+    if values != expected:
+        differ = next((n for n, (a, b) in enumerate(zip(values, expected)) if a != b), min(len(values), len(expected)))
+        print(f"FAIL {path}: differs from its generator line at vector {differ}"
+              f" ({len(values)} vectors, {len(expected)} expected)")
         failures += 1
+
+    if not 0 < len(values) <= VECTORS_MAX:
+        print(f"FAIL {path}: {len(values)} vectors, the bench takes 1 to {VECTORS_MAX}")
+        failures += 1
+    classes = length_classes(values)
+    if 0 in classes:
+        print(f"FAIL {path}: a length has no vector ({classes} by length 0 to 4)")
+        failures += 1
+    print(f"{path}: {len(values)} vectors, {classes} by length 0 to 4")
     return failures
 
 
-def self_check(seed, count):
+def check_promises(vectors, base_candidates, expect):
+    """Hold each generated vector to what its construction promises."""
+    covered = set()
+    for number, vector in enumerate(vectors):
+        code, _, granules = encode(vector.line, base_candidates)
+        label = f"vector {number} with {base_candidates} candidates"
+        if vector.code is not None:
+            expect(code == vector.code, f"{label}: code {code:#x}, built for {vector.code:#x}")
+        expect(code not in vector.not_codes, f"{label}: code {code:#x} is excluded")
+        if vector.base is not None:
+            expect(granules and granules[0] & MASK64 == vector.base, f"{label}: base is not the chosen word")
+        if vector.borrow is not None:
+            candidate, word, borrow = vector.borrow
+            words = split_words(vector.line)
+            taken = (words[word] & MASK32) < (words[candidate] & MASK32)
+            expect(taken == borrow, f"{label}: low-half borrow of word {word} is {taken}")
+        if vector.fitting is not None:
+            width, fitting = vector.fitting
+            fits = fit_table(split_words(vector.line), base_candidates)
+            fitted = tuple(c for c in range(base_candidates) if all(fits[c, width]))
+            narrower = [c for c in range(base_candidates) for w in WIDTHS if w < width and all(fits[c, w])]
+            expect(fitted == fitting and not narrower, f"{label}: candidates {fitted} fit width {width}")
+        if vector.target is not None:
+            candidate, width, word = vector.target
+            flipped = encode_flipped(vector.line, base_candidates, candidate, width, word)
+            expect(flipped != (code, len(granules), granules),
+                   f"{label}: word {word} at width {width} from candidate {candidate} does not decide the code")
+            fits = vector.code == WIDTH_CODES[width]
+            sign = to_signed64(split_words(vector.line)[word] - split_words(vector.line)[candidate]) >= 0
+            covered.add((candidate, width, word, fits, sign, vector.borrow[2]))
+    wanted = {(candidate, width, word, fits, sign, borrow)
+              for candidate in range(base_candidates) for width in WIDTHS for word in range(8)
+              if word != candidate for fits in (True, False) for sign in (True, False)
+              for borrow in (False, True)}
+    expect(covered == wanted, f"{base_candidates} candidates: {len(wanted - covered)} boundary cases missing")
+
+
+def self_check(seed, random_count):
     rng = random.Random(seed)
     failures = 0
 
@@ -278,12 +517,14 @@ def self_check(seed, count):
                 else:
                     expect(got > code, f"candidate {base_index} is out of reach with {base_candidates}")
 
-    # every encoding decodes to its line and has the right number of granules
-    for line in generate_lines(seed, count) + [rng.getrandbits(512) for _ in range(count)]:
-        for base_candidates in (1, 2, 3):
-            code, length, granules = encode(line, base_candidates)
+    # what the generated vectors are built for, and every encoding decodes to its line
+    for base_candidates in (1, 2, 3):
+        vectors = generate_vectors(base_candidates, seed, random_count)
+        check_promises(vectors, base_candidates, expect)
+        for vector in vectors + [Vector(rng.getrandbits(512)) for _ in range(64)]:
+            code, length, granules = encode(vector.line, base_candidates)
             expect(len(granules) == length, "granule count matches length")
-            expect(decode(code, granules) == line, f"round trip of {line:#x} with {base_candidates}")
+            expect(decode(code, granules) == vector.line, f"round trip of {vector.line:#x} with {base_candidates}")
 
     return failures
 
@@ -295,7 +536,7 @@ def main():
     generate = commands.add_parser("generate", help="write line vectors with expected results")
     generate.add_argument("--base-candidates", type=int, choices=(1, 2, 3), required=True)
     generate.add_argument("--seed", type=int, default=1)
-    generate.add_argument("--count", type=int, default=320)
+    generate.add_argument("--random", type=int, default=128, help="random lines after the boundary lines")
     generate.add_argument("--out", required=True)
 
     encode_one = commands.add_parser("encode", help="encode one line given in hex")
@@ -303,21 +544,18 @@ def main():
     encode_one.add_argument("--base-candidates", type=int, choices=(1, 2, 3), default=2)
     encode_one.add_argument("--poison", action="store_true")
 
-    check = commands.add_parser("check", help="check the encoder against its own decoder")
+    check = commands.add_parser("check", help="check the encoder, its vectors, and vector files")
     check.add_argument("--seed", type=int, default=1)
-    check.add_argument("--count", type=int, default=320)
-    check.add_argument("vectors", nargs="*", help="vector files to check against the encoder")
+    check.add_argument("--random", type=int, default=128)
+    check.add_argument("vectors", nargs="*", help="vector files to check")
 
     arguments = parser.parse_args()
 
     if arguments.command == "generate":
-        command = ("python3 model/rpk_ref.py generate"
-                   f" --base-candidates {arguments.base_candidates}"
-                   f" --seed {arguments.seed} --count {arguments.count}"
-                   f" --out {arguments.out}")
-        lines = generate_lines(arguments.seed, arguments.count)
+        command = generate_command(arguments.base_candidates, arguments.seed, arguments.random, arguments.out)
+        vectors = generate_vectors(arguments.base_candidates, arguments.seed, arguments.random)
         with open(arguments.out, "w") as out:
-            write_vectors(out, lines, arguments.base_candidates, command)
+            write_vectors(out, vectors, arguments.base_candidates, command)
         return 0
 
     if arguments.command == "encode":
@@ -327,9 +565,13 @@ def main():
             print(f"granule {g} {granule:032x}")
         return 0
 
-    failures = self_check(arguments.seed, arguments.count)
+    failures = self_check(arguments.seed, arguments.random)
     for path in arguments.vectors:
-        failures += check_vectors(path)
+        try:
+            failures += check_vectors(path)
+        except OSError as error:
+            print(f"FAIL {path}: {error}")
+            failures += 1
     print(f"{'FAIL' if failures else 'PASS'} reference model, {failures} failed")
     return 1 if failures else 0
 

@@ -46,7 +46,7 @@ partition_function() {
 }
 
 flow_checks() {
-  make ci-flow views-chan synth-top
+  make ci-flow views-chan synth-top CHAN_VIEW_SOURCE=3_place
 }
 
 chan_early() {

@@ -59,6 +59,7 @@ module top_order
   logic    [1:0]         slot;
   logic                  ready;
   logic                  lrst_before;
+  logic    [1:0]         mlost_before;
 
   // records are registered at the port, since they arrive late in the cycle.
   // Record contents are used only under their valid bits and take no reset.
@@ -146,14 +147,17 @@ module top_order
   // holds at most three.
   assign count_ahead = count_next - 3'(count_next != 3'd0) + 3'(taken[0]) + 3'(taken[1]);
 
-  // the status table sets its stale bits one edge after the lclk reset, so
-  // ready waits one more edge before it looks at them
+  // the status table sets its stale bits one edge after the lclk reset and
+  // frees them two edges after the lclk copy of mrst_n releases, so ready
+  // waits that long before it looks at them. The copies follow the resets
+  // themselves and need none.
   always_ff @(posedge lclk) begin
     lrst_before <= lrst;
+    mlost_before <= {mlost_before[0], mlost};
     if (lrst) begin
       ready <= 1'b0;
     end else begin
-      ready <= ~lrst_before & ~mlost & ~hold & ~stale_any & (count_ahead < 3'd4);
+      ready <= ~lrst_before & ~mlost & ~|mlost_before & ~hold & ~stale_any & (count_ahead < 3'd4);
     end
   end
 

@@ -54,6 +54,7 @@ module top_release
   typedef struct packed {
     record_t    record;
     logic       ready;
+    logic       lost;
     logic [2:0] len;
     logic [3:0] code;
     logic       poison;
@@ -98,6 +99,17 @@ module top_release
   logic    [1:0]               advance;
   logic    [2:0]               advance_select;
   logic    [1:0]               line_long;
+  logic    [1:0]               line_go;
+  logic    [1:0][2:0]          head_len;
+  logic    [1:0][2:0]          line_chan;
+  logic    [1:0][4:0]          line_entry;
+  logic    [1:0][7:0]          line_tag;
+  logic    [1:0][2:0]          line_len;
+  logic    [1:0][3:0]          line_code;
+  logic    [1:0]               line_poison;
+  logic    [1:0][2:0]          cpl_chan;
+  logic    [1:0][7:0]          cpl_id;
+  logic    [1:0][1:0]          cpl_resp;
   word_t                       word_next;
 
   assign status_take = sts_valid & sts_ready;
@@ -117,16 +129,14 @@ module top_release
 
     assign hit = |match;
 
-    // the fields of an entry that is not ready are free, so only its ready
-    // bit waits for the compare. The lost mark wins over a status.
+    // a status counts before the lost mark of mrst_n at the same edge. The
+    // fields of an entry that is not ready are free, so they always take the
+    // status fields, and a lost bit set from the compare stands in for them.
     always_comb begin
       window_seen[slot] = window[slot];
       window_seen[slot].ready = window[slot].ready | hit | mlost;
-      if (~window[slot].ready & mlost) begin
-        window_seen[slot].len = 3'd0;
-        window_seen[slot].code = CODE_LOST;
-        window_seen[slot].poison = 1'b1;
-      end else if (~window[slot].ready) begin
+      window_seen[slot].lost = window[slot].lost | (~window[slot].ready & mlost & ~hit);
+      if (~window[slot].ready) begin
         window_seen[slot].len = sts_len[chan];
         window_seen[slot].code = sts_code[chan];
         window_seen[slot].poison = sts_poison[chan];
@@ -134,8 +144,8 @@ module top_release
     end
   end
 
-  // records entering from the stage take the table as it stood before the
-  // edge and any status or lost mark of this edge
+  // records entering from the stage take the answer of the status table and
+  // any status or lost mark of this edge
   for (genvar port = 0; port < 2; port++) begin : g_arriving
     logic [2:0]          chan;
     logic [CHANNELS-1:0] match;
@@ -152,14 +162,11 @@ module top_release
     always_comb begin
       arriving[port].record = stage[port];
       arriving[port].ready = lookup_ready[port] | hit | mlost;
+      arriving[port].lost = ~lookup_ready[port] & mlost & ~hit;
       if (lookup_ready[port]) begin
         arriving[port].len = lookup_len[port];
         arriving[port].code = lookup_code[port];
         arriving[port].poison = lookup_poison[port];
-      end else if (mlost) begin
-        arriving[port].len = 3'd0;
-        arriving[port].code = CODE_LOST;
-        arriving[port].poison = 1'b1;
       end else begin
         arriving[port].len = sts_len[chan];
         arriving[port].code = sts_code[chan];
@@ -168,19 +175,23 @@ module top_release
     end
   end
 
-  // release decision over the two heads
-  assign reads = 2'(window[0].len != 3'd0) + 2'(window[1].len != 3'd0);
-  assign pair_fits = 4'(window[0].len) + 4'(window[1].len) <= 4'd4;
+  // release decision over the two heads. A lost line has length 0.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_head
+    assign head_len[slot] = window[slot].lost ? 3'd0 : window[slot].len;
+  end
+
+  assign reads = 2'(head_len[0] != 3'd0) + 2'(head_len[1] != 3'd0);
+  assign pair_fits = 4'(head_len[0]) + 4'(head_len[1]) <= 4'd4;
   assign pair_reads = ~(long_valid & (reads == 2'd2))
                     & ~((reads == 2'd2) & (window[0].record.chan == window[1].record.chan))
-                    & ~(long_valid & (window[1].len != 3'd0) & (window[1].record.chan == long_chan));
+                    & ~(long_valid & (head_len[1] != 3'd0) & (window[1].record.chan == long_chan));
 
   // an empty third entry counts as one on the first line's channel, since a
   // record can enter at this edge and be ready in the next cycle
-  assign third_apart = (window[0].len <= 3'd2) | (window_valid[2] & (window[2].record.chan != window[0].record.chan));
+  assign third_apart = (head_len[0] <= 3'd2) | (window_valid[2] & (window[2].record.chan != window[0].record.chan));
 
   assign go_first = window_valid[0] & window[0].ready & credit_ok & ~hold
-                  & ~(long_valid & (window[0].len != 3'd0) & (window[0].record.chan == long_chan));
+                  & ~(long_valid & (head_len[0] != 3'd0) & (window[0].record.chan == long_chan));
   assign go_second = go_first & window_valid[1] & window[1].ready & pair_fits & pair_reads & third_apart;
 
   // a word leaves with lines, or with completions alone
@@ -190,32 +201,38 @@ module top_release
   assign advance = 2'(go_first) + 2'(go_second);
   assign advance_select = {go_second, go_first & ~go_second, ~go_first};
 
-
   // released word
+  assign line_go = {go_second, go_first};
+
+  for (genvar line = 0; line < 2; line++) begin : g_word
+    assign line_chan[line] = line_go[line] ? window[line].record.chan : '0;
+    assign line_entry[line] = line_go[line] ? window[line].record.entry : '0;
+    assign line_tag[line] = line_go[line] ? window[line].record.tag : '0;
+    assign line_len[line] = line_go[line] ? head_len[line] : '0;
+    assign line_code[line] = line_go[line] ? (window[line].lost ? CODE_LOST : window[line].code) : '0;
+    assign line_poison[line] = line_go[line] & (window[line].poison | window[line].lost);
+    assign cpl_chan[line] = cpl_take[line] ? cpl_head[line].chan : '0;
+    assign cpl_id[line] = cpl_take[line] ? cpl_head[line].id : '0;
+    assign cpl_resp[line] = cpl_take[line] ? cpl_head[line].resp : '0;
+  end
+
   always_comb begin
-    word_next = '0;
     word_next.valid = fire;
-    word_next.line_valid = {go_second, go_first};
-    for (int line = 0; line < 2; line++) begin
-      if (word_next.line_valid[line]) begin
-        word_next.chan[line] = window[line].record.chan;
-        word_next.entry[line] = window[line].record.entry;
-        word_next.tag[line] = window[line].record.tag;
-        word_next.len[line] = window[line].len;
-        word_next.code[line] = window[line].code;
-        word_next.poison[line] = window[line].poison;
-      end
-      if (cpl_take[line]) begin
-        word_next.cpl_valid[line] = 1'b1;
-        word_next.cpl_chan[line] = cpl_head[line].chan;
-        word_next.cpl_id[line] = cpl_head[line].id;
-        word_next.cpl_resp[line] = cpl_head[line].resp;
-      end
-    end
+    word_next.line_valid = line_go;
+    word_next.chan = line_chan;
+    word_next.entry = line_entry;
+    word_next.len = line_len;
+    word_next.code = line_code;
+    word_next.poison = line_poison;
+    word_next.tag = line_tag;
+    word_next.cpl_valid = cpl_take;
+    word_next.cpl_chan = cpl_chan;
+    word_next.cpl_id = cpl_id;
+    word_next.cpl_resp = cpl_resp;
   end
 
   for (genvar line = 0; line < 2; line++) begin : g_long
-    assign line_long[line] = word_next.line_valid[line] & (window[line].len > 3'd2);
+    assign line_long[line] = line_go[line] & (head_len[line] > 3'd2);
   end
 
   // the status table frees the entries of the released word one edge late,
@@ -239,12 +256,11 @@ module top_release
     end else begin
       long_valid <= |line_long;
       ev_lines <= 2'(go_first) + 2'(go_second);
-      ev_poisoned <= 2'(go_first & window[0].poison) + 2'(go_second & window[1].poison);
+      ev_poisoned <= 2'(line_poison[0]) + 2'(line_poison[1]);
     end
   end
 
-  // every shift of the window is prepared before the decision, which then
-  // only selects one of three
+  // window and stage fill
   always_comb begin
     window_count = '0;
     for (int slot = 0; slot < WINDOW; slot++) begin
@@ -258,6 +274,8 @@ module top_release
   assign available = order_tail - fetch_pointer;
   assign word_left = 3'd4 - 3'(fetch_pointer[1:0]);
 
+  // every shift of the window is prepared before the decision, which then
+  // only selects one of three
   for (genvar shift = 0; shift < 3; shift++) begin : g_shift
     logic [WINDOW-1:0] left;
     logic [WINDOW-1:0] first_free;
@@ -321,28 +339,30 @@ module top_release
     assign pointer_option[shift] = fetch_pointer + 9'(fetch_next);
   end
 
-  // the decision only picks among sources that are ready before it
-  always_comb begin
-    window_next = '0;
-    window_valid_next = '0;
-    for (int slot = 0; slot < WINDOW; slot++) begin
-      for (int shift = 0; shift < 3; shift++) begin
-        if (advance_select[shift]) begin
-          window_valid_next[slot] = keep_option[shift][slot] | first_option[shift][slot] | second_option[shift][slot];
-        end
-        if (slot + shift < WINDOW) begin
-          if (advance_select[shift] & keep_option[shift][slot]) begin
-            window_next[slot] = window_next[slot] | window_seen[slot+shift];
-          end
-        end
-        if (advance_select[shift] & first_option[shift][slot]) begin
-          window_next[slot] = window_next[slot] | arriving[0];
-        end
-        if (advance_select[shift] & second_option[shift][slot]) begin
-          window_next[slot] = window_next[slot] | arriving[1];
-        end
+  // window refill, selected by the decision
+  for (genvar slot = 0; slot < WINDOW; slot++) begin : g_refill
+    logic  [2:0] from_window;
+    logic  [2:0] from_first;
+    logic  [2:0] from_second;
+    slot_t [2:0] shifted;
+
+    for (genvar shift = 0; shift < 3; shift++) begin : g_source
+      assign from_window[shift] = advance_select[shift] & keep_option[shift][slot];
+      assign from_first[shift] = advance_select[shift] & first_option[shift][slot];
+      assign from_second[shift] = advance_select[shift] & second_option[shift][slot];
+      if (slot + shift < WINDOW) begin : g_kept
+        assign shifted[shift] = window_seen[slot+shift];
+      end else begin : g_none
+        assign shifted[shift] = '0;
       end
     end
+
+    assign window_valid_next[slot] = |(from_window | from_first | from_second);
+    assign window_next[slot] = (shifted[0] & {$bits(slot_t){from_window[0]}})
+                             | (shifted[1] & {$bits(slot_t){from_window[1]}})
+                             | (shifted[2] & {$bits(slot_t){from_window[2]}})
+                             | (arriving[0] & {$bits(slot_t){|from_first}})
+                             | (arriving[1] & {$bits(slot_t){|from_second}});
   end
 
   assign lookup_index[0] = {stage[0].chan, stage[0].entry};

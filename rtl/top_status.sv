@@ -129,10 +129,10 @@ module top_status
     assign record_hit[index] = record_select[0][index] | record_select[1][index];
     assign free_hit[index] = free_select[0][index] | free_select[1][index];
 
-    // a record and its status at one edge count in that order. The lost mark
-    // of mrst_n wins over a status at the same edge, which is then an orphan.
-    assign accept[index] = status_hit[index] & ~table_mlost & (waiting[index] | (record_hit[index] & ~in_use[index]));
-    assign mark_lost[index] = table_mlost & waiting[index];
+    // a record and its status at one edge count in that order, and a status
+    // counts before the lost mark of mrst_n at the same edge
+    assign accept[index] = status_hit[index] & (waiting[index] | (record_hit[index] & ~in_use[index]));
+    assign mark_lost[index] = table_mlost & waiting[index] & ~status_hit[index];
 
     always_ff @(posedge lclk) begin
       if (table_lrst) begin
@@ -195,7 +195,7 @@ module top_status
     assign chan = lookup_index[port][7:5];
     assign pending = status_seen[chan] & (status_entry[chan] == lookup_index[port][4:0]);
     assign lookup_ready[port] = table_valid | pending | table_mlost;
-    assign found = table_valid ? table_class : table_mlost ? CLASS_LOST : status_class[chan];
+    assign found = table_valid ? table_class : (table_mlost & ~pending) ? CLASS_LOST : status_class[chan];
 
     always_comb begin
       lookup_poison[port] = 1'b0;
@@ -248,7 +248,7 @@ module top_status
     assign in_use_row = in_use[ENTRIES*channel +: ENTRIES];
     assign stale_row = stale[ENTRIES*channel +: ENTRIES];
     assign orphan[channel] = status_seen[channel]
-                           & (table_mlost | ~(waiting_row[status_entry[channel]] | (record_match[channel] & ~in_use_row[status_entry[channel]])));
+                           & ~(waiting_row[status_entry[channel]] | (record_match[channel] & ~in_use_row[status_entry[channel]]));
     assign stale_drop[channel] = stale_row[status_entry[channel]];
   end
 

@@ -25,6 +25,14 @@ module rate_monitors (
   // checks start when the power-up reset ends, once every mux has settled
   assign running = lrst_n & mrst_n;
 
+  // the order check stays armed through a later mrst_n, since lost lines
+  // still leave in record order while its pin is low
+  logic order_armed = 1'b0;
+
+  always @(posedge running) begin
+    order_armed = 1'b1;
+  end
+
   always @(rate_sel) begin
     if (running) begin
       switches_made++;
@@ -69,7 +77,7 @@ module rate_monitors (
 
   rate_order_monitor u_order (
     .clk            (lclk_pin),
-    .arm            (running),
+    .arm            (order_armed),
     .switches_made  (switches_made),
     .ord_valid      (ord_valid),
     .ord_tag        (ord_tag),

@@ -100,3 +100,9 @@ scheme = "qualified"
 from = ["u_apb*snapshot*"]
 to = ["u_apb*apb_prdata*"]
 reason = "the snapshot is held in lclk until pclk sees the acknowledge and loads prdata"
+
+# only ERROR is writable, and only its bits 3:1 are flags
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata"]
+reason = "APB writes reach only the ERROR register, whose flags are bits 3 to 1; the other data bits are ignored as the register map states"

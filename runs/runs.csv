@@ -4,3 +4,6 @@ chan-cts-2,rpk_chan,cts,198.3,0,4.4,,,3593,own four-stage tree with a gate copy 
 chan-shift-1,rpk_chan,cts,208.6,0,4.7,,,3592,shift hold -40.3 ps at FF from lclk 117 ps shallower than mclk; six delay cells on lclk and a shift hold session
 chan-route-1,rpk_chan,final,211.2,0,2.9,0,0,3604,extracted func_f; global route 197.1/5.0 with no overflow; func_r 412.6/2.9 and shift 838.9/2.9; mclk 167 to 203 ps and 36 ps skew at SS
 chan-route-2,rpk_chan,signoff,145.0,0,6.1,0,0,3680,leaves limited to 30 um and hold margin 8 ps; clock slew 60.1 to 21.8 ps at TT; mclk 166 to 194 ps and 27 ps skew at SS; sign-off fails only mutants and record
+chan-synth-1,rpk_chan,synth,,,,,,2896,BASE_CANDIDATES 1/2/3 gave 9401/13532/16586 cells in a first Yosys mapping; 3 chosen; ORFS synthesis 18802 cells and 4945 flops
+chan-place-1,rpk_chan,place,224.1,0,,,,3344,func_f lclk +224.1 and mclk +243.4 ps at SS; func_r +595.7 and +439.4; 54.6% placed for 58% after the tree
+top-place-1,rpk_top,place,-6.8,-6.75,,0,,4360,die 384.91 x 250.02 um; func_f lclk -6.8 ps on ord_ready and mclk +307.3; func_r +463.2 and +544.9; overflow from a scratch global route

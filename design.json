@@ -98,7 +98,8 @@
       "+test=resets",
       "+test=rate",
       "+test=credits",
-      "+test=apb"
+      "+test=apb",
+      "+test=scan"
     ]
   },
   "spec": "doc/spec.rst",

@@ -42,7 +42,8 @@
     "data": ["tests/cases/lines_bc1.hex", "tests/cases/lines_bc2.hex", "tests/cases/lines_bc3.hex"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=workload_r", "+test=mixed", "+test=errors", "+test=lrst",
-                 "+test=mrst", "+test=resets", "+test=rate", "+test=credits", "+test=apb"],
+                 "+test=mrst", "+test=resets", "+test=rate", "+test=credits", "+test=apb",
+                 "+test=scan"],
     "instance": "dut.u_chan0"
   },
   "spec": "doc/spec.rst",

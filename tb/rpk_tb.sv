@@ -8,6 +8,8 @@ module rpk_tb;
   localparam int BUFFERS = 16;
   localparam realtime DRIVE_DELAY = 0.1;
   localparam realtime SAMPLE_DELAY = 0.1;
+  localparam realtime LATE_DRIVE_DELAY = 0.8;
+  localparam int READY_SLACK_CYCLES = 4;
 
   localparam int ISSUE_RAW_ROTATE = 0;
   localparam int ISSUE_MIXED = 1;
@@ -77,6 +79,7 @@ module rpk_tb;
   real mclk_f_half = 0.625;
   real mclk_r_half = 0.8335;
   real pclk_half = 5.0;
+  real scan_clk_half = 5.0;
 
   // resets, rate change and test pins
   logic lrst_n = 1'b0;
@@ -261,8 +264,10 @@ module rpk_tb;
   wire [8:0] side_clk;
   wire [1:0] side_leg [9];
   int side_stages [9];
-  wire [7:0] ctrl_mclk = side_clk[7:0];
-  wire link_lclk = side_clk[8];
+  // with test_mode high the controllers, the link layer and the apb master run on scan_clk like the block
+  wire [7:0] ctrl_mclk = test_mode ? {8{scan_clk}} : side_clk[7:0];
+  wire link_lclk = test_mode ? scan_clk : side_clk[8];
+  wire apb_clk = test_mode ? scan_clk : pclk;
 
   for (genvar m = 0; m < 9; m++) begin : g_mux
     if (m < 8) begin : g_ctrl
@@ -486,6 +491,7 @@ module rpk_tb;
   int per_channel_limit = 24;
   int total_limit = 192;
   int records_per_cycle = 2;
+  bit records_paired = 1'b0;
   bit credits_enable = 1'b1;
   int buffer_hold_min = 1;
   int buffer_hold_max = 2;
@@ -503,6 +509,16 @@ module rpk_tb;
   bit response_after_reset = 1'b0;
   int faults_made [5];
   int response_serial [8];
+
+  // short bursts back to back: one beat each, or runs of short_run bursts of one beat and then of three
+  bit short_active = 1'b0;
+  int short_run = 0;
+  int short_count [8];
+  int ctrl_cycle [8];
+  int short_beats [8];
+  int short_lines [8];
+  int short_first_cycle [8];
+  int short_last_cycle [8];
 
   // link layer state
   int link_cycle = 0;
@@ -545,6 +561,7 @@ module rpk_tb;
   int rate_timer = 0;
   int idle_cycles = 0;
   int rate_changes = 0;
+  bit rate_idle_seen = 1'b0;
 
   function automatic bit entry_free(int chan, int entry);
     return !entry_busy[chan][entry] && !entry_pending[chan][entry]
@@ -628,6 +645,7 @@ module rpk_tb;
       line_done_at[read.tag] = $realtime;
       if (!mrst_n && expect_lost[read.tag] == MUST_BE_LOST) begin
         expect_lost[read.tag] = MAYBE_LOST;
+        orphans_max++;
       end
     end
   endfunction
@@ -695,6 +713,7 @@ module rpk_tb;
   function automatic void start_burst(int chan);
     int index;
     int fault;
+    int forced_beats;
     read_t read;
     logic [511:0] data;
     logic [511:0] received;
@@ -708,7 +727,13 @@ module rpk_tb;
     data = vector_line(int'(read.vector));
 
     fault = FAULT_NONE;
-    if (!read.orphan && int'(read.epoch) == epoch && chance(fault_percent)) begin
+    forced_beats = 0;
+    if (!read.orphan && int'(read.epoch) == epoch && short_active) begin
+      fault = FAULT_EARLY_LAST;
+      forced_beats = (short_run > 0 && short_count[chan] % (2 * short_run) >= short_run) ? 3 : 1;
+      short_count[chan]++;
+      short_lines[chan]++;
+    end else if (!read.orphan && int'(read.epoch) == epoch && chance(fault_percent)) begin
       fault = random_range(FAULT_RESP, FAULT_INTERLEAVE);
     end
 
@@ -723,7 +748,7 @@ module rpk_tb;
 
       FAULT_EARLY_LAST: begin
         int beats;
-        beats = random_range(1, 3);
+        beats = (forced_beats > 0) ? forced_beats : random_range(1, 3);
         queue_line_beats(chan, read, beats, 1'b1);
         received = '0;
         received[0 +: 128] = data[0 +: 128];
@@ -865,17 +890,36 @@ module rpk_tb;
   endfunction
 
   int ctrl_reset_edges [8];
+  int ctrl_lrst_edges [8];
   bit ctrl_was_reset [8];
 
   function automatic void controller_step(int chan, bit rready_seen, bit bready_seen);
     // transfers at the edge just passed
+    ctrl_cycle[chan]++;
     if (ch_rvalid[chan] && rready_seen) begin
       beat_taken(chan);
       ch_rvalid[chan] = 1'b0;
+      if (short_active) begin
+        if (short_beats[chan] == 0) begin
+          short_first_cycle[chan] = ctrl_cycle[chan];
+        end
+        short_last_cycle[chan] = ctrl_cycle[chan];
+        short_beats[chan]++;
+      end
     end
     if (ch_bvalid[chan] && bready_seen) begin
       response_taken(chan);
       ch_bvalid[chan] = 1'b0;
+    end
+
+    // the top's lclk reset holds the partition's ports a few mclk edges after the pin falls
+    if (!lrst_n && link_active) begin
+      ctrl_lrst_edges[chan]++;
+      if (ctrl_lrst_edges[chan] > 10 && (rready_seen || bready_seen)) begin
+        fail($sformatf("channel %0d: ready high %0d mclk edges into lrst_n", chan, ctrl_lrst_edges[chan]));
+      end
+    end else begin
+      ctrl_lrst_edges[chan] = 0;
     end
 
     if (!mrst_n) begin
@@ -928,11 +972,15 @@ module rpk_tb;
     end
   endfunction
 
+  // half of the controllers drive late in the cycle, after the falling edge of mclk_f, so that an
+  // input taken on the wrong edge is seen
+  real ctrl_drive_delay [8];
+
   for (genvar c = 0; c < 8; c++) begin : g_controller
     bit rready_seen = 1'b0;
     bit bready_seen = 1'b0;
     always @(posedge ctrl_mclk[c]) begin
-      #(DRIVE_DELAY);
+      #(ctrl_drive_delay[c]);
       controller_step(c, rready_seen, bready_seen);
       #(SAMPLE_DELAY);
       rready_seen = ch_rready[c];
@@ -1178,7 +1226,7 @@ module rpk_tb;
     end
 
     count = 0;
-    limit = random_range(1, records_per_cycle);
+    limit = records_paired ? 2 : random_range(1, records_per_cycle);
     lane = (limit == 1 && chance(30)) ? 1 : 0;
     while (count < limit && issue_remaining != 0) begin
       int tag;
@@ -1313,6 +1361,10 @@ module rpk_tb;
     end
 
     // outputs of the cycle
+    if (rate_idle && !rate_idle_seen && !mrst_n) begin
+      fail("rate_idle rose while mrst_n holds the partitions in reset");
+    end
+    rate_idle_seen = rate_idle;
     if (rate_idle) begin
       if (rate_state == RATE_STEADY) begin
         fail("rate_idle high with no rate change asked for");
@@ -1363,7 +1415,12 @@ module rpk_tb;
   int prst_edges = 0;
   bit apb_checking = 1'b0;
 
-  always @(posedge pclk) begin
+  // with pclk and lclk both on scan_clk, request and acknowledge each cross two stages of one clock
+  // and a read waits for the last acknowledge to fall, so it can take 10 access cycles. the bound of
+  // 8 holds in the functional modes, where lclk is five to ten times faster than pclk.
+  int apb_cycles_max = 8;
+
+  always @(posedge apb_clk) begin
     #(DRIVE_DELAY + SAMPLE_DELAY);
     if (!prst_n) begin
       prst_edges++;
@@ -1385,14 +1442,14 @@ module rpk_tb;
     read_data = '0;
     slverr = 1'b0;
     done = 1'b0;
-    @(posedge pclk);
+    @(posedge apb_clk);
     #(DRIVE_DELAY);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = write_data;
-    @(posedge pclk);
+    @(posedge apb_clk);
     #(DRIVE_DELAY);
     apb_penable = 1'b1;
     cycle = 1;
@@ -1411,12 +1468,12 @@ module rpk_tb;
         fail($sformatf("apb %s of %h: no pready in %0d access cycles", write ? "write" : "read", address, cycle));
         break;
       end
-      @(posedge pclk);
+      @(posedge apb_clk);
       #(DRIVE_DELAY);
       cycle++;
     end
     if (done) begin
-      @(posedge pclk);
+      @(posedge apb_clk);
       #(DRIVE_DELAY);
     end
     apb_psel = 1'b0;
@@ -1429,7 +1486,7 @@ module rpk_tb;
   task automatic read_register(input logic [11:0] address, output logic [31:0] value);
     bit slverr;
     bit done;
-    apb_transfer(1'b0, address, '0, 8, value, slverr, done);
+    apb_transfer(1'b0, address, '0, apb_cycles_max, value, slverr, done);
     if (done && slverr) begin
       fail($sformatf("apb read of %h ends with pslverr", address));
     end
@@ -1447,7 +1504,7 @@ module rpk_tb;
     logic [31:0] ignored;
     bit slverr;
     bit done;
-    apb_transfer(1'b1, ADDR_ERROR, value, 8, ignored, slverr, done);
+    apb_transfer(1'b1, ADDR_ERROR, value, apb_cycles_max, ignored, slverr, done);
     if (done && slverr) begin
       fail("apb write of ERROR ends with pslverr");
     end
@@ -1635,7 +1692,9 @@ module rpk_tb;
       if (!line_done[tag]) begin
         expect_lost[tag] = MUST_BE_LOST;
       end else if ($realtime - line_done_at[tag] < 60.0) begin
+        // its status may be taken while the lclk copy of mrst_n is asserted, as a lost entry's orphan
         expect_lost[tag] = MAYBE_LOST;
+        orphans_max++;
       end
     end
     foreach (completions_expected[i]) begin
@@ -1684,12 +1743,13 @@ module rpk_tb;
       begin
         #(50.0 + real'(random_range(0, 10000)) / 1000.0);
         prst_n = 1'b1;
-        repeat (3) @(posedge pclk);
+        repeat (3) @(posedge apb_clk);
         apb_checking = 1'b1;
       end
     join_none
-    // a mux from an unknown state needs about 6 ns before its output runs
-    #(20.0 + real'(random_range(0, 3000)) / 1000.0);
+    // a mux from an unknown state needs about 6 ns before its output runs, and with test_mode
+    // high every reset needs 30 ns of scan_clk
+    #((test_mode ? 40.0 : 20.0) + real'(random_range(0, 3000)) / 1000.0);
     mrst_n = 1'b1;
     lrst_n = 1'b1;
     link_active = 1'b1;
@@ -1830,6 +1890,62 @@ module rpk_tb;
              faults_made[FAULT_INTERLEAVE]);
     check_counters("after protocol errors");
     expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR after protocol errors");
+
+    // poisoned bursts of one beat, then of one and three beats alternately and in pairs, on every channel
+    fault_percent = 0;
+    short_bursts(0, 16);
+    short_bursts(1, 32);
+    short_bursts(2, 32);
+    check_counters("after short bursts");
+    expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR after short bursts");
+  endtask
+
+  // every read is held until all are ready, so each controller then offers a beat in every cycle.
+  // a poisoned line is four granules, written in two mclk cycles, and the encoder takes a line in
+  // every cycle, so a channel takes its beats within max(beats, 2 x lines) mclk cycles and a few
+  // more for the registered rready
+  task automatic short_bursts(input int run, input int lines);
+    realtime start;
+    response_percent = 0;
+    issue_mode = ISSUE_RAW_ROTATE;
+    choice_valid = 1'b0;
+    per_channel_limit = lines;
+    total_limit = 8 * lines;
+    latency_min_ns = 10;
+    latency_max_ns = 20;
+    in_order = 1'b0;
+    gap_percent = 0;
+    read_hold = 1'b1;
+    issue_remaining = 8 * lines;
+    issue_enable = 1'b1;
+    wait_issued(5000.0);
+    #(50.0);
+    for (int c = 0; c < 8; c++) begin
+      short_beats[c] = 0;
+      short_lines[c] = 0;
+      short_count[c] = 0;
+    end
+    short_run = run;
+    short_active = 1'b1;
+    read_hold = 1'b0;
+    start = $realtime;
+    while (reads_in_ctrl > 0 && $realtime - start < 3000.0) begin
+      @(posedge link_lclk);
+    end
+    short_active = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      int span;
+      int bound;
+      span = short_last_cycle[c] - short_first_cycle[c] + 1;
+      bound = ((short_beats[c] > 2 * short_lines[c]) ? short_beats[c] : 2 * short_lines[c]) + READY_SLACK_CYCLES;
+      $display("short bursts in runs of %0d, channel %0d: %0d lines, %0d beats in %0d mclk cycles", run, c,
+               short_lines[c], short_beats[c], span);
+      if (short_lines[c] != lines || span > bound) begin
+        fail($sformatf("channel %0d took %0d beats of %0d short bursts in %0d mclk cycles, more than %0d",
+                       c, short_beats[c], short_lines[c], span, bound));
+      end
+    end
+    drain(4000.0, $sformatf("short bursts in runs of %0d", run));
   endtask
 
   task automatic run_lrst();
@@ -1861,6 +1977,15 @@ module rpk_tb;
     wait_ord_ready(2000.0, "after lrst_n in traffic");
     wait_link(2);
     report_first_cycle("after lrst_n", 1'b1);
+    wait_link(300);
+
+    // far beyond the minimum length, with beats and responses waiting throughout
+    offset_in_cycle();
+    pulse_resets(1'b1, 1'b0, 400.0);
+    queue_first_record();
+    wait_ord_ready(3000.0, "after a long lrst_n");
+    wait_link(2);
+    report_first_cycle("after a long lrst_n", 1'b1);
     wait_link(300);
 
     // the controllers hold their reads, so every one of them is stale
@@ -1896,6 +2021,63 @@ module rpk_tb;
     wait_link(300);
     drain(4000.0, "after lrst_n");
     check_counters("after lrst_n");
+
+    // every entry stale, then each late status dropped without a flag
+    hold_every_entry();
+    offset_in_cycle();
+    pulse_resets(1'b1, 1'b0, 12.0);
+    wait_link(30);
+    expect_state(1'b0, 1'b0, 1'b0, 1'b1, 0, "with every entry stale");
+    read_hold = 1'b0;
+    wait_ord_ready(3000.0, "once every stale read returned");
+    wait_link(100);
+    expect_register(ADDR_ORPHANS, 32'(TAGS), "ORPHANS after every stale read");
+    expect_register(ADDR_ERROR, '0, "ERROR after every stale read");
+    mixed_traffic(200);
+    wait_issued(5000.0);
+    drain(4000.0, "after every entry was stale");
+    check_counters("after every entry was stale");
+
+    // every entry stale, then mrst_n before any status, which frees them all as it releases
+    hold_every_entry();
+    offset_in_cycle();
+    pulse_resets(1'b1, 1'b0, 12.0);
+    wait_link(30);
+    expect_state(1'b0, 1'b0, 1'b0, 1'b1, 0, "with every entry stale before mrst_n");
+    offset_in_cycle();
+    pulse_resets(1'b0, 1'b1, 12.0);
+    read_hold = 1'b0;
+    queue_first_record();
+    wait_ord_ready(2000.0, "after mrst_n freed the stale entries");
+    wait_link(2);
+    report_first_cycle("after mrst_n freed the stale entries", 1'b1);
+    wait_link(20);
+    expect_state(1'b0, 1'b0, -1, 1'b0, -1, "after mrst_n freed the stale entries");
+    expect_register(ADDR_ORPHANS, '0, "ORPHANS after mrst_n freed the stale entries");
+    mixed_traffic(300);
+    wait_issued(5000.0);
+    drain(4000.0, "after mrst_n freed the stale entries");
+    check_counters("after mrst_n freed the stale entries");
+    expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR after mrst_n freed the stale entries");
+  endtask
+
+  // a record on each of the 256 entries, two a cycle, with every read held in its controller
+  task automatic hold_every_entry();
+    read_hold = 1'b1;
+    response_percent = 0;
+    issue_mode = ISSUE_RAW_ROTATE;
+    choice_valid = 1'b0;
+    per_channel_limit = 32;
+    total_limit = TAGS;
+    records_paired = 1'b1;
+    issue_remaining = TAGS;
+    issue_enable = 1'b1;
+    wait_issued(5000.0);
+    records_paired = 1'b0;
+    wait_link(20);
+    if (reads_in_ctrl != TAGS) begin
+      fail($sformatf("%0d reads held, expected one on every entry", reads_in_ctrl));
+    end
   endtask
 
   task automatic run_mrst();
@@ -2009,13 +2191,20 @@ module rpk_tb;
     mixed_traffic(-1);
     wait_link(300);
 
-    for (int change = 1; change <= 2; change++) begin
-      rate_target = (change == 1);
+    for (int change = 1; change <= 3; change++) begin
+      rate_target = (change != 2);
       rate_request = 1'b1;
       if (change == 1) begin
         // one record while the block holds for the change
         special_records.push_back(make_special(1, 0, pick_vector(4), 1'b0));
         special_records[0].overflow = 1'b1;
+      end
+      if (change == 3) begin
+        // mrst_n from the request on, so the partitions are in reset while the block holds
+        while (rate_state == RATE_STEADY) begin
+          @(posedge link_lclk);
+        end
+        pulse_resets(1'b0, 1'b1, 40.0);
       end
       start = $realtime;
       while (rate_changes < change && $realtime - start < 5000.0) begin
@@ -2169,6 +2358,45 @@ module rpk_tb;
     expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR after duplicates and orphans");
     check_counters("after duplicates and orphans");
 
+    // duplicates two a cycle leave the staging fifo one at a time, so ord_ready must fall before
+    // the records between them are lost
+    read_hold = 1'b1;
+    mixed_traffic(64);
+    wait_issued(2000.0);
+    wait_link(10);
+    for (int group = 0; group < 16; group++) begin
+      for (int step = 0; step < 3; step++) begin
+        special_t pair;
+        for (int lane = 0; lane < 2; lane++) begin
+          special_t one;
+          if (step < 2) begin
+            tag = order_queue[$urandom % order_queue.size()];
+            one = make_special(tag_chan[tag], tag_entry[tag], pick_vector(1), 1'b0);
+          end else begin
+            chan = (2 * group + lane) % 8;
+            one = make_special(chan, find_entry(chan), pick_vector(random_range(0, 4)), 1'b1);
+          end
+          if (lane == 0) begin
+            pair = one;
+            pair.lanes = 2'b11;
+          end else begin
+            pair.chan[1] = one.chan[0];
+            pair.entry[1] = one.entry[0];
+            pair.tag[1] = one.tag[0];
+            pair.vector[1] = one.vector[0];
+            pair.taken[1] = one.taken[0];
+          end
+        end
+        special_records.push_back(pair);
+      end
+    end
+    wait_specials_sent();
+    flags_expected |= ERROR_DUP_RECORD;
+    read_hold = 1'b0;
+    drain(4000.0, "duplicates two a cycle");
+    expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR after duplicates two a cycle");
+    check_counters("after duplicates two a cycle");
+
     // write 1 to clear, one flag at a time
     write_error(32'(ERROR_DUP_RECORD));
     flags_expected &= ~ERROR_DUP_RECORD;
@@ -2179,6 +2407,20 @@ module rpk_tb;
     flags_expected = '0;
     expect_register(ADDR_ERROR, '0, "ERROR after clearing all");
     check_counters("after the error writes");
+  endtask
+
+  // every tree on scan_clk with scan_en low, so the block runs at 10 ns throughout
+  task automatic run_scan();
+    power_up(1'b0);
+    expect_register(ADDR_ID, ID_VALUE, "ID in test mode");
+    expect_state(1'b0, 1'b0, 1'b1, 1'b0, CREDITS_MAX, "at rest in test mode");
+    response_percent = 10;
+    fault_percent = 5;
+    mixed_traffic(150);
+    wait_issued(20000.0);
+    drain(20000.0, "in test mode");
+    check_counters("in test mode");
+    expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR in test mode");
   endtask
 
   // run
@@ -2197,6 +2439,9 @@ module rpk_tb;
     mclk_f_half = 0.625 * scale;
     mclk_r_half = 0.8335 * scale;
     pclk_half = 5.0 * scale;
+    scan_clk_half = 5.0 * scale;
+    test_mode = test_name == "scan";
+    apb_cycles_max = test_mode ? 12 : 8;
 
     for (int m = 0; m < 9; m++) begin
       side_stages[m] = random_range(2, 4);
@@ -2213,6 +2458,8 @@ module rpk_tb;
       next_entry[c] = 0;
       response_serial[c] = random_range(0, 255);
       ctrl_reset_edges[c] = 0;
+      ctrl_lrst_edges[c] = 0;
+      ctrl_drive_delay[c] = ((c + seed) % 2 == 1) ? LATE_DRIVE_DELAY * scale : DRIVE_DELAY;
       ctrl_was_reset[c] = 1'b0;
       for (int e = 0; e < 32; e++) begin
         entry_busy[c][e] = 1'b0;
@@ -2250,6 +2497,11 @@ module rpk_tb;
         #(real'(random_range(0, 10000)) / 1000.0 * scale);
         forever #(pclk_half) pclk = ~pclk;
       end
+      // the tester clock runs in every run, and must change nothing while test_mode is low
+      begin
+        #(real'(random_range(0, 10000)) / 1000.0 * scale);
+        forever #(scan_clk_half) scan_clk = ~scan_clk;
+      end
       begin
         #(watchdog_ns * scale);
         fail($sformatf("watchdog: run %s did not end in %0.0f ns", test_name, watchdog_ns * scale));
@@ -2273,6 +2525,7 @@ module rpk_tb;
       "rate": run_rate();
       "credits": run_credits();
       "apb": run_apb();
+      "scan": run_scan();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 

@@ -646,7 +646,8 @@ kept at lclk. Each read of a register other than ``ID``, and each write of
 ``ERROR``, raises a request to lclk. lclk takes a snapshot of the register at
 one edge (or applies the clear) and answers, and ``apb_pready`` stays low
 until the answer arrives. This takes at most 8 pclk cycles in the access phase
-while the top's lclk logic runs out of reset. A read of ``ID`` ends in the
+in the functional modes while the top's lclk logic runs out of reset. With
+test_mode high, pclk and lclk are both scan_clk and it takes at most 12. A read of ``ID`` ends in the
 first access cycle. Any other address, including one with ``apb_paddr[1:0]``
 not zero, and a write to any register but ``ERROR``, end in the first access
 cycle with ``apb_pslverr`` high, have no effect, and return ``apb_prdata`` of
@@ -730,8 +731,7 @@ or dropped status, and wrap.
      - a record names an entry that is already expected
    * - 2
      - ``orphan``
-     - a status arrives for an entry that is not expected, already valid or
-       lost
+     - a status arrives for an entry that is not expected or already valid
    * - 3
      - ``credit_overflow``
      - a credit is returned while the counter is at 16
@@ -768,9 +768,11 @@ Concurrent requests
        status is taken as the new record's line.
    * - a status for a stale entry
      - dropped, counted in ``ORPHANS``, the entry is freed, no flag
-   * - a status for a lost entry
-     - dropped, counted in ``ORPHANS``, sets ``orphan``. The entry still leaves
-       as a lost line.
+   * - a status for a lost entry, or for a free entry while the top's lclk
+       copy of ``mrst_n`` is asserted
+     - dropped and counted in ``ORPHANS``, without the flag, since such a
+       status can legally pop around an ``mrst_n``. A lost entry still
+       leaves as a lost line.
    * - a record offered while ``ord_ready`` is low
      - not taken. The link layer keeps offering it.
    * - ``ord_valid`` of 2'b10

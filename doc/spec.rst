@@ -594,5 +594,17 @@ and flit registers sit at the east end; clock muxes, reset synchronizers, APB
 and scan ports at the west end. Every top channel is at most 12 um wide.
 Partitions route on M2 to M5 and the top up to M7.
 
-The sizes and margins are derived in the floorplan section of the plan
-document once the trial run has placed both levels.
+The partition's outline comes from the trial run. Its synthesized cell area
+(2,896 um2) grew by 15.5% to placement (scan flops 12.4%, port buffers,
+repair and taps), and a further 6% is allowed for the clock tree and hold
+buffers, so the core is 2,896 x 1.22 / 0.58 um2, made square: 79.06 by
+78.84 um inside a die of 80.78 by 81.00 um, an even number of rows so that
+the flipped copies keep their rails. The routed partition sits at 59.0%.
+
+The die follows from the partitions: four a row at a pitch of 84.67 um
+(4.32 um between neighbours), two macro rows of 28 um with 8 um to their
+partitions and 11.74 um between them, four-row strips for the AXI port
+buffers along the north and south edges, and east and west ends sized from
+their cell area at 55%. That gives 384.91 by 250.02 um. Inside a row the gap
+between neighbouring partitions' macro groups is 27.66 um, wider than the
+12 um limit, because four 8.36 um macros do not fill an 84.67 um column.

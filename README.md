@@ -60,7 +60,7 @@ goes, and `make` rebuilds it from the committed files.
 
 | target | what it does |
 |---|---|
-| `make ci` | the test command: what CI runs on every landing (about 25 minutes) |
+| `make ci` | the test command: what CI runs on every landing (about 7 minutes on a clean checkout) |
 | `make model` | the two Murphi protocol models (outside CI, about 4 minutes) |
 | `make checks` | the four-state reset, rate-switch and release-latency simulations |
 | `make synth-chan place-chan final-chan` | the partition from RTL to GDS |
@@ -89,3 +89,16 @@ line `N passed, N failed`.
 | `signoff/` | signoff configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review, models, integration notes |
 | `runs/` | the runs table, run records and layout pictures |
+
+## Work items
+
+Closed: the specification, interface, review table and protocol models; the
+whole RTL at full size with its testbench (ten functional runs and a scan
+run), reference model and line vectors; constraints of both levels in all
+three modes; the partition from RTL to GDS with its own clock tree and
+views; the top through placement; CI.
+
+Open: the top's scan stitching, clock tree (with the macro clock pins hung on
+the register tree), routing, GDS and signoff; the flat timing, flat insertion
+and skew, shared IR drop and scan shift scripts; `make signoff` and the
+hand-off views of the top; RTL freeze. Each stands in signoff/pending.

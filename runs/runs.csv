@@ -7,3 +7,4 @@ chan-route-2,rpk_chan,signoff,145.0,0,6.1,0,0,3680,leaves limited to 30 um and h
 chan-synth-1,rpk_chan,synth,,,,,,2896,BASE_CANDIDATES 1/2/3 gave 9401/13532/16586 cells in a first Yosys mapping; 3 chosen; ORFS synthesis 18802 cells and 4945 flops
 chan-place-1,rpk_chan,place,224.1,0,,,,3344,func_f lclk +224.1 and mclk +243.4 ps at SS; func_r +595.7 and +439.4; 54.6% placed for 58% after the tree
 top-place-1,rpk_top,place,-6.8,-6.75,,0,,4360,die 384.91 x 250.02 um; func_f lclk -6.8 ps on ord_ready and mclk +307.3; func_r +463.2 and +544.9; overflow from a scratch global route
+chan-signoff-1,rpk_chan,signoff,145.0,0,6.1,0,0,3650,SIGNOFF PASS; 27 checks passed; power 4.71 mW; figures recorded in runs/signoff.csv

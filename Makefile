@@ -271,6 +271,7 @@ clean-chan:
 -include mk/model.mk
 -include flow/rpk_top/rules.mk
 -include mk/checks.mk
+-include mk/layout.mk
 
 # CI of a landing: signoff's function checks on both levels, the partition
 # through placement with its floorplan check, the top's synthesis, and

@@ -85,12 +85,14 @@ while {[llength $frontier] > 0} {
 }
 set lane_insts [dict keys $lane_cells]
 
-# The west end takes the clock muxes, the reset synchronizers and the pclk side of the
-# registers with the logic in front of it. The rate-change controller and the lclk side of
-# the registers trade signals with the release every cycle, so they go east.
+# The west end takes the clock muxes, the pclk reset synchronizer and the pclk side of the
+# registers with the logic in front of it. The rate-change controller, the lclk reset
+# synchronizers and the lclk side of the registers go east, since their flops are read in
+# the same cycle by the order queue and the release, and ord_ready missed lclk by 6.8 ps
+# from a synchronizer at the west end.
 set west_cells [dict create]
 foreach inst [insts_of {u_clkrst/u_lclk_mux u_clkrst/u_mclk_mux u_clkrst/u_pclk_mux
-                        u_clkrst/u_lrst_sync u_clkrst/u_mrst_sync u_clkrst/u_prst_sync}] {
+                        u_clkrst/u_prst_sync}] {
   dict set west_cells $inst 1
 }
 set frontier {}

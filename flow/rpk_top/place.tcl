@@ -1,57 +1,20 @@
 source flow/common/kit.tcl
 source flow/common/timing.tcl
+source flow/common/scan.tcl
 source flow/rpk_top/settings.tcl
 
-read_top_design SS $::env(TOP_DIR)/2_floorplan.odb
+read_top_design SS $::env(TOP_DIR)/3_1_gplace.odb
 read_mode_sdc $::env(TOP_SDC_F)
 set_top_routing
 set block [ord::get_db_block]
 
-# port buffers; those of the axi ports fill the strips between the die edge and the partitions
-remove_buffers
-buffer_ports -buffer_cell $kit_port_buffer
+# scan chains, stitched by location
+source flow/rpk_top/stitch.tcl
 
-proc outline {names} {
-  set xs {}
-  set ys {}
-  foreach name $names {
-    set box [[$::block findInst $name] getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
-  }
-  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
-}
-
-set core [$block getCoreArea]
-lassign [outline {u_chan0 u_chan1 u_chan2 u_chan3}] north_x0 north_y0 north_x1 north_y1
-lassign [outline {u_chan4 u_chan5 u_chan6 u_chan7}] south_x0 south_y0 south_x1 south_y1
-set strips [dict create \
-  north [list $north_x0 $north_y1 $north_x1 [$core yMax]] \
-  south [list $south_x0 [$core yMin] $south_x1 $south_y0]]
-dict for {side box} $strips {
-  set region [odb::dbRegion_create $block ${side}_strip]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}$box
-  odb::dbGroup_create $region ${side}_strip
-}
-foreach bterm [$block getBTerms] {
-  if {![regexp {^ch([0-7])_} [$bterm getName] -> n]} {
-    continue
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      [$block findGroup [expr {$n < 4 ? "north_strip" : "south_strip"}]] addInst $inst
-    }
-  }
-}
-join_fences
-
-# global placement, pins moved to their cells, then placement with timing
-global_placement -skip_io -density 0.75
-constrain_pin_edges
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144 -corner_avoidance 4.0
-global_placement -timing_driven -density 0.75
+# The scan enable and scan inputs are left free from here on, so that the enable gets its
+# buffer tree and repair covers the shift paths. Global placement ran with them held, so
+# that its virtual repair put no buffers on the enable outside the fences.
+unset_case_analysis [get_ports {scan_en scan_in*}]
 
 # repair; new buffers join their fences before legalization
 estimate_parasitics -placement

@@ -3,13 +3,14 @@ TOP := $(BUILD)/rpk_top
 TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 TOP_SDC_F ?= sdc/rpk_top/func_f.sdc
 TOP_SDC_R ?= sdc/rpk_top/func_r.sdc
+TOP_SDC_SHIFT ?= sdc/rpk_top/shift.sdc
 TOP_SDC_SHARED = $(filter-out %/func_f.sdc %/func_r.sdc %/shift.sdc,$(wildcard $(dir $(TOP_SDC_F))*))
-TOP_SDC = $(TOP_SDC_F) $(TOP_SDC_R) $(TOP_SDC_SHARED)
+TOP_SDC = $(TOP_SDC_F) $(TOP_SDC_R) $(TOP_SDC_SHIFT) $(TOP_SDC_SHARED)
 TOP_CHAN_VIEWS ?= $(CHAN)/views
-TOP_CHAN_FILES = $(addprefix $(TOP_CHAN_VIEWS)/,rpk_chan.lef rpk_chan_slow.lib)
+TOP_CHAN_FILES = $(addprefix $(TOP_CHAN_VIEWS)/,rpk_chan.lef rpk_chan_slow.lib rpk_chan_fast.lib)
 TOP_SETTINGS := flow/rpk_top/settings.tcl $(KIT_TCL)
 export TOP_DIR := $(TOP)
-export TOP_CHAN_VIEWS TOP_SDC_F TOP_SDC_R
+export TOP_CHAN_VIEWS TOP_SDC_F TOP_SDC_R TOP_SDC_SHIFT
 
 # synthesis by the stock flow at the slow corner, the partition as a black box
 TOP_ORFS := $(TOP)/orfs
@@ -61,8 +62,16 @@ $(TOP)/2_floorplan.odb: $(TOP)/stamps/scan
 .PHONY: floorplan-top
 floorplan-top: $(TOP)/2_floorplan.odb
 
-# placement, then its timing at SS in each functional mode
-$(TOP)/stamps/place: $(TOP)/2_floorplan.odb flow/rpk_top/place.tcl $(TOP_SETTINGS) \
+# global placement; then the scan chains, repair and detailed placement, and the timing
+# at SS in each functional mode
+$(TOP)/stamps/place_global: $(TOP)/2_floorplan.odb flow/rpk_top/place_global.tcl $(TOP_SETTINGS) \
+  $(TIMING_TCL) $(TOP_SDC) FORCE
+	$(call stamp,$(KIT_DONT_USE))
+
+$(TOP)/3_1_gplace.odb: $(TOP)/stamps/place_global
+	$(call openroad_stage,flow/rpk_top/place_global.tcl,$(TOP)/logs/3_1_gplace.log)
+
+$(TOP)/stamps/place: $(TOP)/3_1_gplace.odb flow/rpk_top/place.tcl flow/rpk_top/stitch.tcl $(SCAN_TCL) $(TOP_SETTINGS) \
   $(TIMING_TCL) $(TOP_SDC) FORCE
 	$(call stamp,$(KIT_DONT_USE))
 
@@ -95,3 +104,85 @@ picture-top: $(TOP)/rpk_top_placed.png
 .PHONY: clean-top
 clean-top:
 	rm -rf $(TOP)
+
+# clock trees: the trees and their taps, repair on them, then hold in shift
+TOP_TREE_TCL = flow/common/clock.tcl flow/rpk_top/tree_settings.tcl $(TIMING_TCL) $(TOP_SETTINGS) $(TOP_SDC)
+
+$(TOP)/stamps/tree: $(TOP)/3_place.odb flow/rpk_top/tree.tcl $(TOP_TREE_TCL) $(TOP_CHAN_FILES) FORCE
+	$(call stamp,$(KIT_SETTINGS))
+
+$(TOP)/4_1_tree.odb: $(TOP)/stamps/tree
+	$(call openroad_stage,flow/rpk_top/tree.tcl,$(TOP)/logs/4_1_tree.log)
+
+$(TOP)/stamps/cts: $(TOP)/4_1_tree.odb flow/rpk_top/cts.tcl $(TOP_TREE_TCL) FORCE
+	$(call stamp,$(KIT_SETTINGS))
+
+$(TOP)/4_2_cts.odb: $(TOP)/stamps/cts
+	$(call openroad_stage,flow/rpk_top/cts.tcl,$(TOP)/logs/4_2_cts.log)
+
+$(TOP)/stamps/cts_shift: $(TOP)/4_2_cts.odb flow/rpk_top/cts_shift.tcl $(TOP_TREE_TCL) FORCE
+	$(call stamp,$(KIT_SETTINGS))
+
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts_shift
+	$(call openroad_stage,flow/rpk_top/cts_shift.tcl,$(TOP)/logs/4_3_cts_shift.log)
+
+.PHONY: tree-top cts-top
+tree-top: $(TOP)/4_1_tree.odb
+	@cat $(TOP)/reports/tree_arrivals.rpt
+
+cts-top: $(TOP)/4_cts.odb
+	@cat $(TOP)/reports/cts_tree.rpt $(TOP)/reports/cts_timing.rpt $(TOP)/reports/cts_shift_timing.rpt
+
+# global route and repair on its wires, then detailed route and fill
+$(TOP)/stamps/grt: $(TOP)/4_cts.odb flow/rpk_top/grt.tcl $(TOP_TREE_TCL) FORCE
+	$(call stamp,$(KIT_SETTINGS))
+
+$(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
+	$(call openroad_stage,flow/rpk_top/grt.tcl,$(TOP)/logs/5_1_grt.log)
+
+.PHONY: grt-top
+grt-top: $(TOP)/5_1_grt.odb
+	@cat $(TOP)/reports/grt_tree.rpt $(TOP)/reports/grt_timing.rpt
+
+$(TOP)/stamps/route: $(TOP)/5_1_grt.odb flow/rpk_top/route.tcl $(TOP_SETTINGS) FORCE
+	$(call stamp,$(KIT_SETTINGS))
+
+# detailed routing of the top runs on eight threads
+$(TOP)/5_route.odb: THREADS = 8
+$(TOP)/5_route.odb: $(TOP)/stamps/route
+	$(call openroad_stage,flow/rpk_top/route.tcl,$(TOP)/logs/5_2_route.log)
+
+.PHONY: route-top
+route-top: $(TOP)/5_route.odb
+
+# final database, netlist and parasitics, then the timing of each mode
+TOP_MODES := func_f func_r shift
+
+$(TOP)/stamps/final: $(TOP)/5_route.odb flow/rpk_top/final.tcl $(TOP_TREE_TCL) FORCE
+	$(call stamp,$(KIT_SETTINGS))
+
+$(TOP)/final.odb: $(TOP)/stamps/final
+	$(call openroad_stage,flow/rpk_top/final.tcl,$(TOP)/logs/6_final.log)
+
+$(TOP)/stamps/final_%: $(TOP)/final.odb flow/rpk_top/final_report.tcl $(TOP_TREE_TCL) FORCE
+	$(call stamp,$(KIT_SETTINGS) $*)
+
+$(TOP)/reports/final_%.rpt: $(TOP)/stamps/final_%
+	$(call openroad_stage,flow/rpk_top/final_report.tcl,$(TOP)/logs/6_report_$*.log,MODE=$*)
+
+# The stream merges the kit's cells and the partition's own stream. The
+# register file has no layout in the kit, so its cell stays empty.
+$(TOP)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KIT_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef $(TOP_CHAN_VIEWS)/rpk_chan.lef \
+	  --reference-dir $(TOP)
+
+$(TOP)/final.gds: $(TOP)/final.odb $(TOP)/klayout.lyt $(CHAN)/final.gds
+	GDS_ALLOW_EMPTY=fakeregfile.* $(KLAYOUT) -zz -rd design_name=rpk_top -rd in_def=$(TOP)/final.def \
+	  -rd in_files="$(KIT_GDS) $(CHAN)/final.gds" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(TOP)/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP)/logs/6_gds.log
+
+.PHONY: final-top
+final-top: $(TOP)/final.gds $(foreach mode,$(TOP_MODES),$(TOP)/reports/final_$(mode).rpt)
+	@cat $(TOP)/reports/final_tree.rpt $(foreach mode,$(TOP_MODES),$(TOP)/reports/final_$(mode).rpt) | grep corner

@@ -6,6 +6,7 @@ set max_routing_layer M7
 set min_clock_layer M4
 
 set scan_enable scan_en
+set asynchronous_inputs {lrst_n mrst_n prst_n rate_req rate_done rate_sel}
 
 # the kit, the memories and the partition's views
 proc read_top_lefs {} {
@@ -100,4 +101,17 @@ proc join_fences {} {
     }
   }
   puts "join_fences: $joined cells"
+}
+
+# corners repaired in one session, the flow's names against the kit's
+set repair_corners {slow SS fast FF}
+
+proc read_top_corners {corners} {
+  global kit_dir
+  read_top_lefs
+  read_kit_corners $corners
+  dict for {name corner} $corners {
+    read_liberty -corner $name $kit_dir/lib/NLDM/fakeregfile_64x64.lib
+    read_liberty -corner $name $::env(TOP_CHAN_VIEWS)/rpk_chan_$name.lib
+  }
 }

@@ -1,0 +1,390 @@
+source flow/common/kit.tcl
+source flow/common/timing.tcl
+source flow/common/clock.tcl
+source flow/rpk_top/settings.tcl
+source flow/rpk_top/tree_settings.tcl
+
+read_top_corners $repair_corners
+read_db $::env(TOP_DIR)/3_place.odb
+set_kit_rules
+read_mode_sdc $::env(TOP_SDC_F)
+set_top_routing
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {round($value * $::dbu)} }
+
+proc buffer_at {cell name input_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_$name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y) - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# buffers evenly spaced from one point to another, returning the last net
+proc wire_chain {cell name input_net from to pitch} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double([um $pitch]))))}]
+  set net $input_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set net [buffer_at $cell ${name}_$index $net \
+      [expr {$x0 + ($x1 - $x0) * $index / double($count)}] [expr {$y0 + ($y1 - $y0) * $index / double($count)}]]
+  }
+  return $net
+}
+
+# A delay chain keeps its nets in a list, so that a tap can be chosen once
+# the arrivals are known.
+proc delay_chain {name input_net x y} {
+  set nets [list $input_net]
+  for {set index 1} {$index <= $::delay_chain_length} {incr index} {
+    lappend nets [buffer_at $::clock_tree_cells_delay ${name}_$index [lindex $nets end] $x $y]
+  }
+  return $nets
+}
+
+proc sta_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {iterm} {
+  dict get [rise_arrivals [sta_pin $iterm]] slow
+}
+
+proc net_arrival {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [arrival $term]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+proc mean_arrival {iterms} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach term $iterms {
+    set sum [expr {$sum + [arrival $term]}]
+  }
+  expr {$sum / [llength $iterms]}
+}
+
+proc inputs_on {net} {
+  lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}
+}
+
+# Moves the loads of a chain's last net to the net whose arrival, plus the
+# delay from the chain's end to the sinks, comes nearest the sinks' target,
+# and removes the cells behind it.
+proc tap_chain {nets sinks target} {
+  sta::worst_slack_cmd max
+  set loads [inputs_on [lindex $nets end]]
+  set tail [expr {[mean_arrival $sinks] - [net_arrival [lindex $nets end]]}]
+  set best 0
+  set best_error Inf
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set error [expr {abs([net_arrival [lindex $nets $index]] + $tail - $target)}]
+    if {$error < $best_error} {
+      set best $index
+      set best_error $error
+    }
+  }
+  foreach term $loads {
+    $term disconnect
+    $term connect [lindex $nets $best]
+  }
+  for {set index [expr {[llength $nets] - 1}]} {$index > $best} {incr index -1} {
+    set net [lindex $nets $index]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        odb::dbInst_destroy [$term getInst]
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+  return $best
+}
+
+# One step of a tap towards its target: the last delay cell goes if the
+# sinks come too late, and one more is added if they come too early.
+proc adjust_tap {net loads sinks target} {
+  set steps [expr {round(([mean_arrival $sinks] - $target) / $::delay_cell_ps)}]
+  for {} {$steps > 0} {incr steps -1} {
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {[[$driver getMaster] getName] ne $::clock_tree_cells_delay || [llength [inputs_on $net]] != [llength $loads]} {
+      break
+    }
+    set input [[$driver findITerm A] getNet]
+    foreach term $loads {
+      $term disconnect
+      $term connect $input
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr ::delay_cells_removed
+    set net $input
+  }
+  for {} {$steps < 0} {incr steps} {
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        lassign [[$term getInst] getLocation] x y
+      }
+    }
+    incr ::delay_cells_added
+    set added [buffer_at $::clock_tree_cells_delay [$net getName]_added$::delay_cells_added $net $x $y]
+    foreach term $loads {
+      $term disconnect
+      $term connect $added
+    }
+    set net $added
+  }
+  return $net
+}
+set delay_cells_added 0
+set delay_cells_removed 0
+
+proc pin_of {inst pin} {
+  [[ord::get_db_block] findInst $inst] findITerm $pin
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "no shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  list $x $y
+}
+
+# mux outputs: partitions and macros come off, registers and clock gates stay
+foreach clock {lclk mclk pclk_tree} {
+  set net [$block findNet $clock]
+  $net setSigType CLOCK
+  foreach term [clock_loads $net] {
+    set master [[$term getInst] getMaster]
+    if {[$master isBlock]} {
+      $term disconnect
+    } elseif {![regexp {^(SDFH|ICG)} [$master getName]]} {
+      error "$clock drives [[$term getInst] getName] ([$master getName]), which is no register"
+    }
+  }
+}
+
+# registers of the top: the lclk tree at the east end and the pclk tree at the west
+set top_registers {}
+foreach term [clock_loads [$block findNet lclk]] {
+  set inst [$term getInst]
+  if {[is_clock_gate $inst]} {
+    lappend top_registers {*}[clock_loads [[$inst findITerm GCLK] getNet]]
+  } else {
+    lappend top_registers $term
+  }
+}
+build_clock_tree [$block findNet lclk] $clock_tree_limits $clock_tree_cells
+build_clock_tree [$block findNet pclk_tree] $clock_tree_limits $clock_tree_cells
+set east_root [$block findInst clkbuf_lclk_root_0]
+[$east_root findITerm A] disconnect
+lassign [$east_root getLocation] east_x east_y
+
+# the order macro's clocks share a leaf with the flops around its pins
+set order_pins [list [pin_of u_mem_order/u_macro wclk] [pin_of u_mem_order/u_macro rclk]]
+lassign [pin_xy [lindex $order_pins 0]] order_x order_y
+set nearest ""
+set nearest_distance Inf
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_*_leaf_* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $order_x) + abs($y - $order_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest [[$inst findITerm Y] getNet]
+      set nearest_distance $distance
+    }
+  }
+}
+foreach term $order_pins {
+  $term connect $nearest
+}
+puts [format "order macro on %s, %.1f um from its leaf buffer" [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+
+# geometry: the lane channel between the macro rows carries the trunks
+set mux [$block findInst u_clkrst/u_lclk_mux/u_or]
+lassign [$mux getLocation] mux_x mux_y
+set north_bottom Inf
+set south_top -Inf
+foreach inst [$block getInsts] {
+  if {[regexp {^u_mem_ch([0-7])_} [$inst getName] -> n] && [[$inst getMaster] isBlock]} {
+    if {$n < 4} {
+      set north_bottom [expr {min($north_bottom, [[$inst getBBox] yMin])}]
+    } else {
+      set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
+    }
+  }
+}
+set lane_y [expr {($north_bottom + $south_top) / 2}]
+set columns [lmap column {0 1 2 3} {lindex [pin_xy [pin_of u_chan$column lclk]] 0}]
+set centre_x [expr {([lindex $columns 1] + [lindex $columns 2]) / 2}]
+set halves [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
+                 [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
+
+# Each clock runs from the mux along the lane channel to the die centre,
+# then through a delay chain and an H-tree to a node under each pair of
+# partitions, with a buffer beside each partition pin. The channel macros
+# hang on the same node through a delay chain of their own, one driver in
+# each pin channel.
+set partition_pins {}
+set macro_chains {}
+foreach clock {lclk mclk} offset {-0.8 0.8} macro_pin {rclk wclk} {
+  set y [expr {$lane_y + [um $offset]}]
+  set start [buffer_at $clock_tree_cells_mux ${clock}_mux [$block findNet $clock] $mux_x $mux_y]
+  set trunk [wire_chain $clock_tree_cells_trunk ${clock}_trunk $start [list $mux_x $y] [list $centre_x $y] $trunk_pitch]
+  dict set trunks $clock $trunk
+  set chain [delay_chain ${clock}_part_delay $trunk $centre_x $y]
+  dict set partition_chains $clock $chain
+  set centre [buffer_at $clock_tree_cells_node ${clock}_centre [lindex $chain end] $centre_x $y]
+  foreach half {0 1} {
+    set half_net [buffer_at $clock_tree_cells_node ${clock}_half$half $centre [lindex $halves $half] $y]
+    foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+      set column_x [lindex $columns $column]
+      set node [buffer_at $clock_tree_cells_node ${clock}_column$column $half_net $column_x $y]
+      foreach n [list $column [expr {$column + 4}]] {
+        set side [expr {$n < 4 ? 1 : -1}]
+        set term [pin_of u_chan$n $clock]
+        lassign [pin_xy $term] pin_x pin_y
+        $term connect [buffer_at $clock_tree_cells_partition ${clock}_chan$n $node $pin_x [expr {$pin_y - $side * [um 2.0]}]]
+        dict lappend partition_pins $clock $term
+
+        set chain [delay_chain ${clock}_mem${n}_delay $node $column_x [expr {$y + $side * [um 2.5]}]]
+        foreach pair {{0 1} {2 3}} {
+          set terms [lmap m $pair {pin_of u_mem_ch${n}_$m/u_macro $macro_pin}]
+          set points [lmap term $terms {pin_xy $term}]
+          set driver [buffer_at $clock_tree_cells_macro ${clock}_mem${n}_[lindex $pair 0] [lindex $chain end] \
+            [expr {([lindex $points 0 0] + [lindex $points 1 0]) / 2}] \
+            [expr {([lindex $points 0 1] + [lindex $points 1 1]) / 2}]]
+          foreach term $terms {
+            $term connect $driver
+          }
+        }
+        dict set macro_chains $clock $n $chain
+      }
+    }
+  }
+}
+
+# the east root follows the trunk on from the die centre, behind a delay chain of its own
+set east_net [wire_chain $clock_tree_cells_trunk lclk_east [dict get $trunks lclk] \
+  [list $centre_x [expr {$lane_y - [um 0.8]}]] [list $east_x $east_y] $trunk_pitch]
+set east_chain [delay_chain lclk_east_delay $east_net $east_x $east_y]
+[$east_root findITerm A] connect [lindex $east_chain end]
+
+proc settle {} {
+  detailed_placement
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+settle
+
+# A partition register sees its pin's arrival plus the partition's own
+# insertion. lclk: the later of the top's registers and the partitions keeps
+# its chain at no delay, the other is tapped to meet it. Each channel
+# macro's clock comes the specification's margin before its partition's
+# registers.
+proc partition_arrival {clock pins} {
+  expr {[mean_arrival $pins] + [dict get $::partition_insertion $clock]}
+}
+proc macro_pins {clock n} {
+  lmap m {0 1 2 3} {pin_of u_mem_ch${n}_$m/u_macro [dict get {lclk rclk mclk wclk} $clock]}
+}
+proc tap_target {group} {
+  lassign $group kind clock n
+  switch $kind {
+    east {partition_arrival lclk [dict get $::partition_pins lclk]}
+    partition {expr {[mean_arrival $::top_registers] - [dict get $::partition_insertion lclk]}}
+    macro {expr {[partition_arrival $clock [list [pin_of u_chan$n $clock]]] - $::macro_clock_early}}
+  }
+}
+proc tap_sinks {group} {
+  lassign $group kind clock n
+  switch $kind {
+    east {set ::top_registers}
+    partition {dict get $::partition_pins lclk}
+    macro {macro_pins $clock $n}
+  }
+}
+
+set partition_chain [dict get $partition_chains lclk]
+set partition_delay [expr {[net_arrival [lindex $partition_chain end]] - [net_arrival [lindex $partition_chain 0]]}]
+set east_delay [expr {[net_arrival [lindex $east_chain end]] - [net_arrival [lindex $east_chain 0]]}]
+set top_bare [expr {[mean_arrival $top_registers] - $east_delay}]
+set partition_bare [expr {[partition_arrival lclk [dict get $partition_pins lclk]] - $partition_delay}]
+puts [format "lclk before taps: top registers %.1f ps, partition registers %.1f ps, each without its chain" $top_bare $partition_bare]
+set taps [dict create]
+if {$top_bare <= $partition_bare} {
+  tap_chain $partition_chain [dict get $partition_pins lclk] -Inf
+  set group {east lclk}
+  set chain $east_chain
+} else {
+  tap_chain $east_chain $top_registers -Inf
+  set group {partition lclk}
+  set chain $partition_chain
+}
+tap_chain [dict get $partition_chains mclk] [dict get $partition_pins mclk] -Inf
+settle
+set loads [inputs_on [lindex $chain end]]
+dict set taps $group [list [lindex $chain [tap_chain $chain [tap_sinks $group] [tap_target $group]]] $loads]
+settle
+
+dict for {clock chains} $macro_chains {
+  dict for {n chain} $chains {
+    set group [list macro $clock $n]
+    set loads [inputs_on [lindex $chain end]]
+    dict set taps $group [list [lindex $chain [tap_chain $chain [tap_sinks $group] [tap_target $group]]] $loads]
+  }
+}
+settle
+
+# the taps were chosen on the chains' own loads, so they are trimmed once the real loads hang on them
+for {set round 0} {$round < $tap_rounds} {incr round} {
+  dict for {group tap} $taps {
+    lassign $tap net loads
+    dict set taps $group [list [adjust_tap $net $loads [tap_sinks $group] [tap_target $group]] $loads]
+  }
+  settle
+}
+puts "taps: $delay_cells_added delay cells added and $delay_cells_removed removed in trimming"
+
+# arrivals at the slow corner
+set lines {}
+set times [lmap term $top_registers {arrival $term}]
+lappend lines [format "lclk top registers: %d, %.1f to %.1f ps" [llength $times] \
+  [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+foreach clock {lclk mclk} macro_pin {rclk wclk} {
+  for {set n 0} {$n < 8} {incr n} {
+    set pin [arrival [pin_of u_chan$n $clock]]
+    set macros [lmap m {0 1 2 3} {arrival [pin_of u_mem_ch${n}_$m/u_macro $macro_pin]}]
+    lappend lines [format "%s u_chan%d: pin %.1f ps, registers about %.1f ps, macros %.1f to %.1f ps" $clock $n \
+      $pin [expr {$pin + [dict get $partition_insertion $clock]}] \
+      [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
+  }
+}
+set times [lmap term $order_pins {arrival $term}]
+lappend lines [format "lclk order macro: %.1f and %.1f ps" {*}$times]
+file mkdir $::env(TOP_DIR)/reports
+set file [open $::env(TOP_DIR)/reports/tree_arrivals.rpt w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+
+check_placement -verbose
+write_db $::env(TOP_DIR)/4_1_tree.odb

@@ -1,0 +1,34 @@
+# Clock trees. The partitions' pins and the channel macros hang on H-trees
+# of their own from a trunk on M5, and the top's registers on a tree like
+# the partition's. Delay chains are built long and tapped once the
+# arrivals are known.
+set clock_wire_layer M5
+set clock_tree_limits {gate 24 leaf 24 branch 8 span 30}
+set clock_tree_cells {
+  gate BUFx4_ASAP7_75t_SL
+  leaf BUFx12_ASAP7_75t_SL
+  branch BUFx16f_ASAP7_75t_SL
+  root BUFx24_ASAP7_75t_SL
+  delay BUFx2_ASAP7_75t_L
+}
+set clock_tree_cells_mux BUFx24_ASAP7_75t_SL
+set clock_tree_cells_trunk BUFx24_ASAP7_75t_SL
+set clock_tree_cells_node BUFx16f_ASAP7_75t_SL
+set clock_tree_cells_partition BUFx12_ASAP7_75t_SL
+set clock_tree_cells_macro BUFx4_ASAP7_75t_SL
+set clock_tree_cells_delay BUFx2_ASAP7_75t_L
+set trunk_pitch 90.0
+set delay_chain_length 14
+set delay_cell_ps 25.0
+set tap_rounds 3
+
+# The partition's own insertion at the slow corner, from its final report.
+# A macro's clock comes 0 to 50 ps ahead of the registers that launch its
+# write data, so its hold holds with few buffers, and the tree aims at the
+# middle.
+set partition_insertion {lclk 196.4 mclk 185.0}
+set macro_clock_early 25.0
+
+# repair margins, with room for the few ps that extraction takes
+set setup_margin 10
+set hold_margin 8

@@ -13,12 +13,25 @@ set at_mclk [at_mean_arrival mclk]
 set at_pclk [at_mean_arrival pclk]
 
 # axi r and b of every channel, 40% of mclk outside each way
-set axi_inputs [get_ports -filter "direction == input" ch*]
-set axi_outputs [get_ports -filter "direction == output" ch*]
-set_input_delay -max [expr {0.4 * $mclk_period}] {*}$at_mclk $axi_inputs
-set_input_delay -min 0 {*}$at_mclk $axi_inputs
-set_output_delay -max [expr {0.4 * $mclk_period}] {*}$at_mclk $axi_outputs
-set_output_delay -min 0 {*}$at_mclk $axi_outputs
+# The top has no mclk register of its own, so every AXI port ends in a partition, whose
+# registers see mclk at its clock pin plus the partition's own insertion (166 to 194 ps at
+# SS, 110 to 124 ps at FF). Each channel's budgets count from its partition's registers,
+# with the pin as the reference once the tree is built. Setup takes the longer insertion
+# and hold the shorter one, so that neither corner is timed optimistically.
+set partition_insertion_long 194
+set partition_insertion_short 110
+for {set n 0} {$n < 8} {incr n} {
+  set at_partition [list -clock mclk]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    lappend at_partition -reference_pin [get_pins u_chan$n/mclk]
+  }
+  set axi_inputs [get_ports -filter "direction == input" ch${n}_*]
+  set axi_outputs [get_ports -filter "direction == output" ch${n}_*]
+  set_input_delay -max [expr {0.4 * $mclk_period + $partition_insertion_long}] {*}$at_partition $axi_inputs
+  set_input_delay -min $partition_insertion_short {*}$at_partition $axi_inputs
+  set_output_delay -max [expr {0.4 * $mclk_period - $partition_insertion_short}] {*}$at_partition $axi_outputs
+  set_output_delay -min [expr {-$partition_insertion_long}] {*}$at_partition $axi_outputs
+}
 
 # request order, 50% of lclk each way
 set order_inputs [get_ports -filter "direction == input" ord_*]

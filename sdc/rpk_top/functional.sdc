@@ -34,13 +34,14 @@ set_case_analysis 0 [get_ports scan_in*]
 source [file join [file dirname [info script]] interfaces.sdc]
 source [file join [file dirname [info script]] legs.sdc]
 
-# scan outputs against the clock of the last flop of their chain
+# Scan outputs are timed against the clock of the last flop of their chain. Outside shift
+# nothing samples them, so they keep the whole period here; shift holds them to 40% of
+# scan_clk.
 foreach port [get_ports scan_out*] {
   foreach start [get_fanin -to $port -startpoints_only -flat] {
     foreach clock [get_property $start clock_domains] {
       set at_clock [set at_[get_name $clock]]
-      set period [set [get_name $clock]_period]
-      set_output_delay -max [expr {0.4 * $period}] {*}$at_clock -add_delay $port
+      set_output_delay -max 0 {*}$at_clock -add_delay $port
       set_output_delay -min 0 {*}$at_clock -add_delay $port
     }
   }

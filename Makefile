@@ -272,6 +272,9 @@ clean-chan:
 -include flow/rpk_top/rules.mk
 -include mk/checks.mk
 -include mk/layout.mk
+-include mk/handoff.mk
+-include mk/scan.mk
+-include mk/flat.mk
 
 # CI of a landing: signoff's function checks on both levels, the partition
 # through placement with its floorplan check, the top's synthesis, and

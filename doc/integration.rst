@@ -209,7 +209,9 @@ Power
 
 The supplies are ``VDD`` and ``VSS``. The block is timed at 0.63 V and 100 C
 at the slow corner, and for hold also at the fast corner. The block's grid
-runs up to M7, where the chip's grid connects to it from above.
+runs up to M7, where the chip's M8 straps must cross its M7 straps at a
+pitch of 43.2 um or less, since the block's IR drop was computed with those
+crossings as its feed points.
 The static IR-drop limit is 3% per rail from the block's supply pins to any
 cell, shared as 2% in the top and 1% in each partition. Each macro is counted
 at 1.2 mW.
@@ -220,9 +222,10 @@ Scan
 ``test_mode`` high puts ``scan_clk`` on all trees, pclk's included, and must
 stay low in the functional modes together with ``scan_en``. The block has 16
 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted at 100 MHz with
-``scan_en`` high, and each partition has two. The chains are inserted by the
-flow, so the functional RTL drives ``scan_out`` low. The macros are not on
-any chain.
+``scan_en`` high, and each partition has two. The longest chain holds 4,893
+flops. The chains are inserted by the flow, so the functional RTL drives
+``scan_out`` low. The macros and the eight synchronizer flops of the clock
+mux legs, which run on the PLL clocks, are not on any chain.
 
 Hand-off views
 --------------

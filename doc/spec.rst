@@ -90,7 +90,10 @@ selects ``lclk_f`` (1.000 ns) or ``lclk_r`` (2.000 ns), and the mclk mux selects
 ``mclk_f`` (1.250 ns) or ``mclk_r`` (1.667 ns). Both follow the pin
 ``rate_sel`` (0 selects F, 1 selects R). ``pclk`` (10 ns) comes from its own pin.
 In shift mode ``test_mode`` is high and ``scan_clk`` (10 ns) drives every tree,
-pclk's included.
+pclk's included. The PLL pins must keep running, or stay low, through shift.
+A leg's clock gate latches its enable only while its own clock is low, so a
+PLL pin held high keeps the leg's last enable, and a leg that was on then
+holds its mux output high.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -608,3 +611,81 @@ buffers along the north and south edges, and east and west ends sized from
 their cell area at 55%. That gives 384.91 by 250.02 um. Inside a row the gap
 between neighbouring partitions' macro groups is 27.66 um, wider than the
 12 um limit, because four 8.36 um macros do not fill an 84.67 um column.
+
+Each mux output drives its own tree. At the top, lclk and mclk leave the
+mux through a BUFx24 and run east on M5 along the lane channel, with a
+BUFx24 every 90 um, to the die centre. From there an H-tree of BUFx16f
+reaches a node under each pair of partitions, and a BUFx12 beside each
+partition's clock pin drives that pin alone. The top's own lclk registers
+at the east end hang on a tree built like the partition's (root, branches,
+one gate stage with a buffer for each group of 24 registers or a copy of
+their clock gate, and leaves), fed by the trunk's continuation from the
+centre. The order macro's clocks share a leaf with the flops around its
+pins.
+
+The partition adds its own insertion behind its pin (196 ps for lclk and
+166 to 194 ps for mclk at SS). Delay chains of BUFx2 cells, built long and
+then tapped once the arrivals are known, bring the two sides level: the
+east chain puts the top's lclk registers at the partitions' registers'
+mean, and each partition's channel macros hang on its column node through a
+chain of their own, tapped so that their clocks arrive 25 ps before the
+partition's registers (the middle of the 0 to 50 ps window). A macro clock
+is driven by one BUFx4 in each pin channel, for the two macros facing it.
+The trees are built before the port budgets are read again and repair
+starts. Arrivals, skew and the taps of each run are in its record.
+
+Port budgets at the top
+-----------------------
+
+Port budgets count from the mean clock arrival at the registers behind the
+ports. The top has no mclk register of its own, since every AXI port ends
+in a partition. Each channel's AXI budgets therefore count from its
+partition's registers, with the partition's clock pin as the reference pin
+and the partition's own insertion added: the longer insertion (194 ps) for
+setup and the shorter (110 ps, the fast corner's) for hold, so that neither
+corner is timed optimistically. The lclk ports end in the top's own
+registers and use their mean arrival.
+
+Outside shift nothing samples ``scan_out``, so in the functional modes its
+budget leaves the whole period to the block. In shift the scan ports keep
+40% of scan_clk outside.
+
+Scan chains
+-----------
+
+The flow swaps every flop of both levels for its scan twin and stitches
+the chains by location after global placement, one tree to a chain. Each
+partition has two chains: chain 0 on lclk (52 flops) and chain 1 on mclk
+(4,893 flops). The top joins them with its own flops on its 16 ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top chains
+     - content
+   * - 0 to 7
+     - the mclk chain of ``u_chan0`` to ``u_chan7``, one each
+   * - 8 to 13
+     - the lclk chain of ``u_chan0`` to ``u_chan5``, then a sixth of the
+       top's lclk flops
+   * - 14
+     - the lclk chains of ``u_chan6`` and ``u_chan7``, then the last sixth
+   * - 15
+     - the top's pclk flops (APB)
+
+The top's lclk flops are ordered in bands of rows, west to east and back,
+from the south edge up, and cut into seven runs of about 604 flops. A chain
+ends on a flop that no synchronizer or asynchronous input feeds, so that
+no chain ends on a synchronizer's first stage. Every scan port has a port
+buffer of its own, and the scan enable a buffer tree. The eight flops of
+the mux legs' synchronizers run on the PLL clocks, which the tester does
+not drive, so they are left off the chains as plain flops.
+
+Power feed
+----------
+
+The chip's M8 straps cross the top's M7 straps every 43.2 um, and each
+crossing feeds the top. The sign-off's static IR drop at the top takes
+those 108 points a rail as its sources, and the drop above M7 belongs to
+the chip. The partition is fed over its M5 straps from the top's M6, so its
+drop adds to the top's.

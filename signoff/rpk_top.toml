@@ -1,4 +1,4 @@
-include = "signoff/rpk_top.limits.toml"
+include = ["signoff/rpk_top.limits.toml", "signoff/rpk_top.sources.toml"]
 design = "design.json"
 
 [files]
@@ -27,14 +27,16 @@ model = ["sim/fakeregfile_64x64.v"]
 [[macro]]
 name = "rpk_chan"
 lef = "build/rpk_chan/views/rpk_chan.lef"
-gds = "build/rpk_chan/views/rpk_chan.gds"
+gds = "build/rpk_chan/final.gds"
+report = "build/signoff_chan/report.json"
 lib = { slow = "build/rpk_chan/views/rpk_chan_slow.lib", typical = "build/rpk_chan/views/rpk_chan_typical.lib", fast = "build/rpk_chan/views/rpk_chan_fast.lib" }
 
-# scan outputs are timed against their chain's clock in the functional modes too
+# scan outputs are timed against their chain's clock in the functional modes too, with the
+# whole period inside, since only the tester samples them and only in shift
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func_f", "func_r"]
-output_pct = [0, 40]
+output_pct = [0, 0]
 
 [[inserted]]
 hold = { scan_en = 0 }

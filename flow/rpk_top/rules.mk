@@ -186,3 +186,35 @@ $(TOP)/final.gds: $(TOP)/final.odb $(TOP)/klayout.lyt $(CHAN)/final.gds
 .PHONY: final-top
 final-top: $(TOP)/final.gds $(foreach mode,$(TOP_MODES),$(TOP)/reports/final_$(mode).rpt)
 	@cat $(TOP)/reports/final_tree.rpt $(foreach mode,$(TOP_MODES),$(TOP)/reports/final_$(mode).rpt) | grep corner
+
+# feed points of the top's grid for the sign-off's IR drop, checked against the committed copy
+$(TOP)/stamps/sources: $(TOP)/2_2_grid.odb flow/rpk_top/sources.tcl $(TOP_SETTINGS) FORCE
+	$(call stamp,)
+
+$(TOP)/sources.toml: $(TOP)/stamps/sources
+	$(call openroad_stage,flow/rpk_top/sources.tcl,$(TOP)/logs/2_4_sources.log,SOURCE=2_2_grid OUT=$@)
+
+.PHONY: sources-top
+sources-top: $(TOP)/sources.toml
+	diff $< signoff/rpk_top.sources.toml
+
+# abstract and timing views of the top, one corner a session
+$(TOP)/stamps/abstract: $(TOP)/final.odb flow/rpk_top/abstract.tcl $(TOP_SETTINGS) FORCE
+	$(call stamp,$(KIT_SETTINGS))
+
+$(TOP)/views/rpk_top.lef: $(TOP)/stamps/abstract
+	$(call openroad_stage,flow/rpk_top/abstract.tcl,$(TOP)/logs/7_abstract.log)
+
+$(TOP)/stamps/view_%: $(TOP)/final.odb flow/rpk_top/views.tcl $(TOP_SETTINGS) $(TIMING_TCL) $(TOP_SDC) FORCE
+	$(call stamp,$(KIT_SETTINGS) $*)
+
+$(TOP)/views/rpk_top_%.lib: $(TOP)/stamps/view_%
+	$(call openroad_stage,flow/rpk_top/views.tcl,$(TOP)/logs/7_view_$*.log,CORNER=$*)
+
+.PHONY: views-top
+views-top: $(TOP)/views/rpk_top.lef $(addprefix $(TOP)/views/rpk_top_,slow.lib typical.lib fast.lib)
+
+# sign-off of the routed top, after the partition's own
+.PHONY: signoff-top
+signoff-top: final-top sources-top
+	$(SIGNOFF) run signoff/rpk_top.toml -j $(THREADS)

@@ -134,14 +134,37 @@ foreach tree {lclk pclk_tree} {
 }
 
 # The synchronizers of the mux legs run on the PLL clocks, which the tester
-# does not drive, so they stay off the chains with their scan input on D.
+# does not drive, so they stay off the chains as plain flops.
 foreach tree [dict keys $trees] {
-  if {$tree ni {lclk pclk_tree}} {
-    foreach inst [dict get $trees $tree] {
-      puts "scan: off chain [$inst getName] on $tree"
+  if {$tree in {lclk pclk_tree}} {
+    continue
+  }
+  foreach inst [dict get $trees $tree] {
+    set name [$inst getName]
+    regexp {^SDFHx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt
+    set nets [dict create]
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    set location [$inst getLocation]
+    set orientation [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    set group [$inst getGroup]
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx${drive}_ASAP7_75t_$vt] $name]
+    $flop setOrient $orientation
+    $flop setLocation {*}$location
+    $flop setPlacementStatus $status
+    if {$group ne "NULL"} {
+      $group addInst $flop
+    }
+    dict for {pin net} $nets {
+      [$flop findITerm $pin] connect $net
+    }
+    puts "scan: off chain $name on $tree"
   }
 }
+global_connect
 
 # Chains 0 to 7 are the partitions' mclk chains. The top's lclk flops follow
 # the partitions' lclk chains on chains 8 to 14, u_chan6 and u_chan7 sharing

@@ -8,3 +8,6 @@ chan-synth-1,rpk_chan,synth,,,,,,2896,BASE_CANDIDATES 1/2/3 gave 9401/13532/1658
 chan-place-1,rpk_chan,place,224.1,0,,,,3344,func_f lclk +224.1 and mclk +243.4 ps at SS; func_r +595.7 and +439.4; 54.6% placed for 58% after the tree
 top-place-1,rpk_top,place,-6.8,-6.75,,0,,4360,die 384.91 x 250.02 um; func_f lclk -6.8 ps on ord_ready and mclk +307.3; func_r +463.2 and +544.9; overflow from a scratch global route
 chan-signoff-1,rpk_chan,signoff,145.0,0,6.1,0,0,3650,SIGNOFF PASS; 27 checks passed; power 4.71 mW; figures recorded in runs/signoff.csv
+top-place-2,rpk_top,place,11.2,0,,0,,4400,lclk reset synchronizers east; chains stitched; func_f lclk +11.2 and mclk +113.3 ps at SS; func_r +581.8 and +350.9
+top-cts-1,rpk_top,cts,15.4,0,7.8,,,,own trees; partition pins 343 to 345 ps; top registers 526.7 to 568.3 ps; macros 24 to 32 ps before their partitions; 786 + 49 hold buffers; shift +313.5/+8.0
+top-grt-1,rpk_top,grt,11.7,0,8.0,0,,,global route and repair; 0 overflow (19.1% usage) after 11 extra router iterations

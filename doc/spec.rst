@@ -634,6 +634,22 @@ is driven by one BUFx4 in each pin channel, for the two macros facing it.
 The trees are built before the port budgets are read again and repair
 starts. Arrivals, skew and the taps of each run are in its record.
 
+.. list-table:: Clock limits, measured on the flat layout at SS and FF
+   :header-rows: 1
+
+   * - figure
+     - limit
+   * - insertion from a PLL pin through the mux to any register or macro
+       clock pin, func_f and func_r
+     - 590 ps
+   * - skew over one domain's registers, both levels
+     - 100 ps
+   * - skew over one partition's registers
+     - 80 ps
+   * - a channel macro's write clock ahead of the registers that launch its
+       write data
+     - 0 to 50 ps
+
 Port budgets at the top
 -----------------------
 

@@ -11,3 +11,4 @@ chan-signoff-1,rpk_chan,signoff,145.0,0,6.1,0,0,3650,SIGNOFF PASS; 27 checks pas
 top-place-2,rpk_top,place,11.2,0,,0,,4400,lclk reset synchronizers east; chains stitched; func_f lclk +11.2 and mclk +113.3 ps at SS; func_r +581.8 and +350.9
 top-cts-1,rpk_top,cts,15.4,0,7.8,,,,own trees; partition pins 343 to 345 ps; top registers 526.7 to 568.3 ps; macros 24 to 32 ps before their partitions; 786 + 49 hold buffers; shift +313.5/+8.0
 top-grt-1,rpk_top,grt,11.7,0,8.0,0,,,global route and repair; 0 overflow (19.1% usage) after 11 extra router iterations
+top-route-1,rpk_top,route,,,,,1940,,detailed route stopped after pass 4; a run to the end had 639 markers after 14 passes

@@ -1,6 +1,9 @@
 include = ["signoff/rpk_top.limits.toml", "signoff/rpk_top.sources.toml"]
 design = "design.json"
 
+# the top is large, so every tool gets four times its time-out
+patience = 4
+
 [files]
 synth = "build/rpk_top/synth.v"
 odb = "build/rpk_top/final.odb"

@@ -144,13 +144,15 @@ $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
 grt-top: $(TOP)/5_1_grt.odb
 	@cat $(TOP)/reports/grt_tree.rpt $(TOP)/reports/grt_timing.rpt
 
-$(TOP)/stamps/route: $(TOP)/5_1_grt.odb flow/rpk_top/route.tcl $(TOP_SETTINGS) FORCE
-	$(call stamp,$(KIT_SETTINGS))
+# detailed routing of the top runs on eight threads, for five passes
+TOP_ROUTE_ITERATIONS ?= 4
 
-# detailed routing of the top runs on eight threads
+$(TOP)/stamps/route: $(TOP)/5_1_grt.odb flow/rpk_top/route.tcl $(TOP_SETTINGS) FORCE
+	$(call stamp,$(KIT_SETTINGS) $(TOP_ROUTE_ITERATIONS))
+
 $(TOP)/5_route.odb: THREADS = 8
 $(TOP)/5_route.odb: $(TOP)/stamps/route
-	$(call openroad_stage,flow/rpk_top/route.tcl,$(TOP)/logs/5_2_route.log)
+	$(call openroad_stage,flow/rpk_top/route.tcl,$(TOP)/logs/5_2_route.log,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
 .PHONY: route-top
 route-top: $(TOP)/5_route.odb

@@ -12,3 +12,4 @@ top-place-2,rpk_top,place,11.2,0,,0,,4400,lclk reset synchronizers east; chains 
 top-cts-1,rpk_top,cts,15.4,0,7.8,,,,own trees; partition pins 343 to 345 ps; top registers 526.7 to 568.3 ps; macros 24 to 32 ps before their partitions; 786 + 49 hold buffers; shift +313.5/+8.0
 top-grt-1,rpk_top,grt,11.7,0,8.0,0,,,global route and repair; 0 overflow (19.1% usage) after 11 extra router iterations
 top-route-1,rpk_top,route,,,,,1940,,detailed route stopped after pass 4; a run to the end had 639 markers after 14 passes
+top-signoff-1,rpk_top,signoff,-53.0,-1803,-160.2,0,180,4730,first whole sign-off: fails equiv rtl routing ir drc lvs slack clocks electrical; sdc open as a tool limit; IR 7.67%; power 262.5 mW

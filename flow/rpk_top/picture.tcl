@@ -3,7 +3,7 @@ source flow/common/picture.tcl
 source flow/rpk_top/settings.tcl
 
 read_top_lefs
-read_db $::env(TOP_DIR)/3_place.odb
+read_db $::env(TOP_DIR)/$::env(SOURCE).odb
 
 # the top is five times wider than a partition, so it is drawn at a finer scale for its cells to show
 proc draw_top {path} {
@@ -16,12 +16,17 @@ proc draw_top {path} {
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Regions" visible true
-  save_image -width 2400 $path
+  save_image -width $::env(WIDTH) $path
 }
 
-set picture $::env(TOP_DIR)/rpk_top_placed.png
+# the routed top shows its M3 and M4 wires, as the partition's pictures do
+set picture $::env(TOP_DIR)/rpk_top_$::env(NAME).png
 file delete $picture
-gui::show [list draw_top [file normalize $picture]] false
+if {$::env(SOURCE) eq "final"} {
+  save_layout_picture $picture $::env(WIDTH)
+} else {
+  gui::show [list draw_top [file normalize $picture]] false
+}
 if {![file exists $picture]} {
   error "no picture written to $picture"
 }

@@ -95,7 +95,18 @@ $(TOP)/stamps/picture: $(TOP)/3_place.odb flow/rpk_top/picture.tcl $(TOP_SETTING
 	$(call stamp,)
 
 $(TOP)/rpk_top_placed.png: $(TOP)/stamps/picture
-	$(call openroad_stage,flow/rpk_top/picture.tcl,$(TOP)/logs/4_picture.log,QT_QPA_PLATFORM=offscreen)
+	$(call openroad_stage,flow/rpk_top/picture.tcl,$(TOP)/logs/4_picture.log,QT_QPA_PLATFORM=offscreen SOURCE=3_place NAME=placed WIDTH=2400)
+
+# the routed picture is kept small for the README
+$(TOP)/stamps/picture_routed: $(TOP)/final.odb flow/rpk_top/picture.tcl $(TOP_SETTINGS) flow/common/picture.tcl FORCE
+	$(call stamp,routed 1200)
+
+$(TOP)/rpk_top_routed.png: $(TOP)/stamps/picture_routed
+	$(call openroad_stage,flow/rpk_top/picture.tcl,$(TOP)/logs/7_picture.log,QT_QPA_PLATFORM=offscreen SOURCE=final NAME=routed WIDTH=1200)
+
+.PHONY: routed-picture-top
+routed-picture-top: $(TOP)/rpk_top_routed.png
+	cp $< runs/rpk_top_routed.png
 
 .PHONY: picture-top
 picture-top: $(TOP)/rpk_top_placed.png

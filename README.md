@@ -10,44 +10,55 @@ that holds all 33 `fakeregfile_64x64` macros. The design is described in
 [doc/spec.rst](doc/spec.rst) and its ports and registers in
 [doc/interface.rst](doc/interface.rst).
 
-![rpk_top, placed](runs/rpk_top_placed.png)
+![rpk_top, routed](runs/rpk_top_routed.png)
 
-**Status: not signed off.** In its last whole signoff run the partition
-failed only mutants (23 of 30) and the record. With the current testbench
-its mutants check passes (`--only bench,coverage,mutants`), leaving two
-survivors that change nothing at the ports within what the specification
-allows, so a new whole run with `--record` is the next step. The top is synthesized and placed (384.91 by 250.02 um), with
-no clock tree, routing or GDS yet, so none of its layout, timing or deck
-checks has run. The testbench passes all its runs on the whole design, and
-`make ci` passes. What is still open stands, with its figure, in
-[signoff/pending](signoff/pending).
+**Status: the partition is signed off, the top is not.** `signoff run
+signoff/rpk_chan.toml` gives SIGNOFF PASS (run chan-signoff-1). The top has
+been taken through scan, clock trees, routing and GDS for the first time,
+and its first whole sign-off run fails (run top-signoff-1). What fails at
+each level, with its figure, stands in [signoff/pending](signoff/pending).
 
-Partition figures come from `make signoff-chan` (`signoff run
-signoff/rpk_chan.toml`) on the partition RTL of commit d596d65, which has
-not changed since. Top placement figures are from run top-place-1 on commit
-dfcc552. Bench, mutant and simulation-check figures are from the commit that
-carries this README.
+**RTL freeze.** The RTL is frozen at commit 492b322, the last that changed
+`rtl/`. Coverage is 99.7% of lines and 99.6% of branches at the top (100%
+and 98.8% in the partition), and CI runs the coverage check. A later RTL
+change needs a reason from a report, a review or a failing test. The top's
+outline at freeze is 384.912 by 250.020 um (96,236 um2), given in
+[runs/top-outline.rst](runs/top-outline.rst).
+
+The figures below come from the runs named in the last column, on commit
+4c98c87, whose RTL is that of the freeze.
 
 ## Targets and results
 
 | target | specification | rpk_chan | rpk_top | run |
 |---|---|---|---|---|
-| setup, SS with 5% OCV | 0 ps or better in func_f, func_r, shift | +145.0, +341.0, +832.4 ps | placed only: func_f lclk -6.8 ps (ord_ready), func_r +463.2 ps | chan-route-2, top-place-1 |
-| hold, FF | 0 ps or better in every mode | +6.1 ps | not built | chan-route-2 |
-| insertion delay | under 590 ps through the mux; partition budget 220 ps | mclk 166 to 194 ps, lclk 196 to 197 ps | tree not built | chan-route-2 |
-| skew | 80 ps in a partition, 100 ps per domain | 27 ps (signoff: 29.5 ps) | not measured | chan-route-2 |
-| SLVT share | at most 25% per level | 10.6% placed | 14.3% placed | chan-place-1, top-place-1 |
-| partition utilization | 58% | 59.0% routed | | chan-route-2 |
-| top channels | at most 12 um | | 4.32 to 12.00 um; macro-group gap in a row 27.66 um (open) | top-place-1 |
-| static IR drop | 3% per rail over both levels (1.0% and 2.0%) | 0.27% at 4.89 mW | not measured | chan-route-2 |
-| release latency | at most 6 lclk cycles | | 5 cycles (6 after a long line on the same channel), maximum 6 over 12,000 lines | `make check-latency` |
-| sustained output | 64 bytes per lclk cycle | | 64.00 in func_f and 64.00 in func_r | bench `+test=workload`, `+test=workload_r` |
+| setup, SS with 5% OCV | 0 ps or better in func_f, func_r, shift | +145.0, +341.0, +832.4 ps | -53.0 ps (59 endpoints), +224.0, +296.8 ps | chan-signoff-1, top-signoff-1 |
+| hold, FF | 0 ps or better in every mode | +6.1 ps | +3.8 ps in func_f and func_r; -160.2 ps in shift (36 endpoints, pclk to lclk) | chan-signoff-1, top-signoff-1 |
+| insertion delay | under 590 ps through the mux | partition's own: mclk 166 to 194 ps, lclk 196 to 197 ps | flat: lclk 679.6 ps, mclk 603.7 ps at SS (miss) | chan-route-2, `make check-insertion` |
+| skew | 80 ps in a partition, 100 ps per domain | 27 ps | flat: lclk 119.5 ps (miss), mclk 89.9 ps at SS; 27.3 ps inside a partition | `make check-insertion` |
+| macro write clock | 0 to 50 ps before its partition's registers | | 24 to 32 ps at SS at the tree stage; flat on the routed top up to 25 ps late (u_chan2, u_chan5, u_chan6) | top-cts-1, `make check-insertion` |
+| flat timing | no negative slack across the hierarchy | | func_f SS setup -402.0 ps by worst slack (worst path read -53.0 ps), FF hold -2.8 ps, shift hold -160.2 ps (miss) | `make check-flat-timing` |
+| SLVT share | at most 25% per level | 12.4% | 16.5% | `make check-slvt` |
+| partition utilization | 58% | 59.0% (miss) | | `make check-utilization` |
+| top channels | at most 12 um | | 4.32 to 11.74 um; macro-group gap in a row 27.66 um, reported | `make check-channels` |
+| static IR drop | 3% per rail over both levels (1.0% and 2.0%) | 0.27% | 7.67% on VDD, 7.40% on VSS at u_mem_ch7_1 (miss) | `make check-ir` |
+| scan shift | every chain shifts | 2 chains, 4,945 flops | 16 chains, 43,838 flops | `make check-scan` |
+| release latency | at most 6 lclk cycles | | 5 cycles (6 after a long line on the same channel) | `make check-latency` |
+| sustained output | 64 bytes per lclk cycle | | 64.00 in func_f and in func_r | bench `+test=workload`, `+test=workload_r` |
 | rate switch | no pulse under half the faster period, no line lost | | shortest 0.500 ns (lclk), 0.625 ns (mclk); no line lost, duplicated or reordered | `make check-rate` |
-| DRC, LVS | no class beyond a stock block's | 0 markers, clean | not built | chan-route-2 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines 100%, branches 98.8%; mutants pass (survivors 21 and 107) | lines 99.7%, branches 99.6%; 30 of 30 and 20 of 20 caught | signoff `--only coverage,mutants` |
+| DRC, LVS | no class beyond a stock block's | 0 markers, clean | 180 DRC markers, 74 LVS shorts, 1,940 router markers, all from the router stopped after five passes | chan-signoff-1, top-signoff-1 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass | lines 99.7%, branches 99.6%; mutants pass | chan-signoff-1, top-signoff-1 |
 
 The macros' Liberty is typical only, so every path through a macro carries a
 10% derate and is an estimate.
+
+The top has no mclk register of its own, so its AXI budgets count from the
+partitions' registers, through each partition's clock pin with the
+partition's insertion added. signoff's port-budget check reads those delays
+as written and fails them. That item stands as a limit of the tool in
+signoff/pending, and CI accepts the early run's failure only where the
+pending list names it so. No own check stands in for it yet, since the flat
+timing run cannot take a partition pin as its reference (see Open work).
 
 ## Building
 
@@ -63,12 +74,11 @@ goes, and `make` rebuilds it from the committed files.
 | `make ci` | the test command: what CI runs on every landing (about 7 minutes on a clean checkout) |
 | `make model` | the two Murphi protocol models (outside CI, about 4 minutes) |
 | `make checks` | the four-state reset, rate-switch and release-latency simulations |
-| `make synth-chan place-chan final-chan` | the partition from RTL to GDS |
-| `make synth-top floorplan-top place-top` | the top through placement |
-| `make signoff-chan` | `signoff run signoff/rpk_chan.toml` on the routed partition |
-
-`make signoff`, the whole rebuild of both levels to GDS with every own
-check, does not exist yet, since the top stops at placement.
+| `make final-chan` | the partition from RTL to GDS and its views |
+| `make final-top` | the top from RTL to GDS (about two hours on 4 and 8 threads) |
+| `make signoff` | both levels to GDS, `signoff run` on each, whole, then every own check (`make own-checks`) |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both levels, under `build/handoff` |
+| `make check-scan`, `check-flat-timing`, `check-insertion`, `check-layout` | the own checks of the layouts |
 
 `make ci` runs signoff's lock, design, bench, coverage and mutants checks,
 the partition's synthesis and placement with the floorplan and scan check,
@@ -86,19 +96,39 @@ line `N passed, N failed`.
 | `tests/` | line vectors (`cases/`), the project's own checks |
 | `sdc/` | constraints per level and mode |
 | `flow/` | synthesis settings and the Tcl stages of each level |
-| `signoff/` | signoff configurations, locked limits and the pending list |
+| `mk/` | make rules of the own checks and the hand-off |
+| `signoff/` | signoff configurations, locked limits, the top's feed points and the pending list |
 | `doc/` | specification, interface, design review, models, integration notes |
 | `runs/` | the runs table, run records and layout pictures |
 
 ## Work items
 
 Closed: the specification, interface, review table and protocol models; the
-whole RTL at full size with its testbench (ten functional runs and a scan
-run), reference model and line vectors; constraints of both levels in all
-three modes; the partition from RTL to GDS with its own clock tree and
-views; the top through placement; CI.
+whole RTL at full size with its testbench, reference model and line
+vectors; constraints of both levels in all three modes; the partition from
+RTL to GDS, signed off; the top's scan chains, joined to the partitions'
+chains on the top's 16 ports; the top's own clock trees, with the macro
+clocks hung after the trees and their taps set from the arrivals; the top
+to GDS; the scan shift, flat timing, insertion and skew, SLVT, utilization,
+channel and shared IR checks; `make signoff` and `make handoff`; RTL freeze.
 
-Open: the top's scan stitching, clock tree (with the macro clock pins hung on
-the register tree), routing, GDS and signoff; the flat timing, flat insertion
-and skew, shared IR drop and scan shift scripts; `make signoff` and the
-hand-off views of the top; RTL freeze. Each stands in signoff/pending.
+Open, each in signoff/pending with its figure:
+- the top's router markers, shorts and DRC, since the router was stopped
+  after five passes;
+- setup in func_f at SS (-53.0 ps) and hold in shift (-160.2 ps, pclk to
+  lclk paths and scan_out[15]), for an ECO stage on the routed database and
+  a delay chain on the pclk tree in shift;
+- buffers on the five clock ports, and slew on 93 pins, most on long APB
+  nets;
+- the top's static IR drop (7.7% against its 2% share), which needs a
+  denser grid between M7 and the macros;
+- flat insertion (lclk 679.6 ps and mclk 603.7 ps against 590 ps), lclk
+  skew across the hierarchy (119.5 ps) and the macros' write clocks, which
+  the routed wires moved up to 25 ps past their launching flops;
+- the top's rtl and equiv checks: synthesis re-encoded the APB's register
+  index (an enum) and the partitions' scan inputs are not yet listed as
+  inserted;
+- the partition's utilization (59.0% against 58%);
+- flat timing: its worst setup slack (-402.0 ps in func_f at SS) is not
+  the worst path that it reports (-53.0 ps), which is not yet understood,
+  and it leaves the port budgets out.

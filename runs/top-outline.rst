@@ -1,10 +1,10 @@
-rpk_top outline at RTL freeze
-=============================
+rpk_top outline
+===============
 
 The top's outline as floorplanned from the partition's views (80.784 by
 81.000 um) and built in runs top-place-2 to top-route-1. It is written by
 flow/rpk_top/floorplan.tcl, which derives it from the partition, macro and
-end-area sizes, and joins the locked limits at freeze.
+end-area sizes. It joins the locked limits once the RTL is frozen.
 
 .. list-table::
    :header-rows: 1

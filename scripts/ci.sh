@@ -17,6 +17,7 @@ step() {
   if "$@" > "$out/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "pass $name ($((SECONDS - start)) s)"
+    grep '^known miss' "$out/$name.log" || true
   else
     failed=$((failed + 1))
     failures="$failures $name"

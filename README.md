@@ -18,15 +18,17 @@ been taken through scan, clock trees, routing and GDS for the first time,
 and its first whole sign-off run fails (run top-signoff-1). What fails at
 each level, with its figure, stands in [signoff/pending](signoff/pending).
 
-**RTL freeze.** The RTL is frozen at commit 492b322, the last that changed
-`rtl/`. Coverage is 99.7% of lines and 99.6% of branches at the top (100%
-and 98.8% in the partition), and CI runs the coverage check. A later RTL
-change needs a reason from a report, a review or a failing test. The top's
-outline at freeze is 384.912 by 250.020 um (96,236 um2), given in
-[runs/top-outline.rst](runs/top-outline.rst).
+**RTL freeze is not declared yet.** Coverage is 99.7% of lines and 99.6%
+of branches at the top (100% and 98.8% in the partition), and CI runs the
+coverage check, but the first top sign-off calls for two RTL changes: the
+top's RTL is to connect the partitions' chains to its scan ports itself, so
+that the layout's scan wiring matches synthesis (equiv), and the APB's
+register index is to keep its encoding through synthesis (rtl). The RTL
+last changed at commit 492b322. The top's current outline is 384.912 by
+250.020 um (96,236 um2), given in [runs/top-outline.rst](runs/top-outline.rst).
 
 The figures below come from the runs named in the last column, on commit
-4c98c87, whose RTL is that of the freeze.
+4c98c87, whose RTL is that of commit 492b322.
 
 ## Targets and results
 
@@ -83,7 +85,18 @@ goes, and `make` rebuilds it from the committed files.
 `make ci` runs signoff's lock, design, bench, coverage and mutants checks,
 the partition's synthesis and placement with the floorplan and scan check,
 the top's synthesis and `signoff run --early` on both levels. It ends with a
-line `N passed, N failed`.
+line `N passed, N failed`. An early run ignores the pending list, so CI lets
+an early failure pass only where signoff/pending names that check a limit
+of the tool, and prints it as a known miss (today rpk_top:sdc).
+
+The own checks are those that signoff does not make. The scan simulation is
+zero-delay: it proves the chains' connections, lengths, inversions, clocks
+and enables, not shift timing, which signoff's shift mode covers. The SDC
+sets no clock-path slew limit, so there is no own clock-pin slew check;
+signoff's clocks check holds the clock pins to 60 ps at TT. Each own check
+was seen to fail on a doctored input (a cut or swapped scan input, a
+delayed clock leaf, a late write clock, a moved partition, a lowered limit,
+a doctored IR report).
 
 ## Layout of the repository
 
@@ -110,7 +123,7 @@ RTL to GDS, signed off; the top's scan chains, joined to the partitions'
 chains on the top's 16 ports; the top's own clock trees, with the macro
 clocks hung after the trees and their taps set from the arrivals; the top
 to GDS; the scan shift, flat timing, insertion and skew, SLVT, utilization,
-channel and shared IR checks; `make signoff` and `make handoff`; RTL freeze.
+channel and shared IR checks; `make signoff` and `make handoff`.
 
 Open, each in signoff/pending with its figure:
 - the top's router markers, shorts and DRC, since the router was stopped
@@ -129,6 +142,7 @@ Open, each in signoff/pending with its figure:
   index (an enum) and the partitions' scan inputs are not yet listed as
   inserted;
 - the partition's utilization (59.0% against 58%);
+- the two RTL changes above, then RTL freeze;
 - flat timing: its worst setup slack (-402.0 ps in func_f at SS) is not
   the worst path that it reports (-53.0 ps), which is not yet understood,
   and it leaves the port budgets out.

@@ -27,6 +27,6 @@ signoff: final-chan final-top sources-top
 
 .PHONY: own-checks
 own-checks:
-	@status=0; for target in checks check-scan check-flat check-layout; do \
+	@status=0; for target in checks check-scan check-flat-timing check-insertion check-layout; do \
 	  $(MAKE) --no-print-directory $$target || { echo "own check $$target: FAIL"; status=1; }; \
 	done; exit $$status

@@ -4,7 +4,8 @@ kit = "asap7"
 cells = 40000
 
 [limits]
-ir_drop_pct = 1.0
+# the partition's share of the 3% per rail, beside the top's 2.4%
+ir_drop_pct = 0.6
 
 [routing]
 top_layer = "M5"

@@ -4,7 +4,8 @@ kit = "asap7"
 cells = 38000
 
 [limits]
-ir_drop_pct = 2.0
+# the top's share of the 3% per rail, beside the partition's 0.6%
+ir_drop_pct = 2.4
 
 [routing]
 top_layer = "M7"
@@ -122,3 +123,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_out_bytes_per_cycle"
 min = 64.0
+
+# outline at rtl freeze: 388.368 x 252.180 um, from the partition sized for 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 97939.0

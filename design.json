@@ -99,7 +99,8 @@
       "+test=rate",
       "+test=credits",
       "+test=apb",
-      "+test=scan"
+      "+test=scan",
+      "+test=vectors"
     ]
   },
   "spec": "doc/spec.rst",

@@ -43,7 +43,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=workload_r", "+test=mixed", "+test=errors", "+test=lrst",
                  "+test=mrst", "+test=resets", "+test=rate", "+test=credits", "+test=apb",
-                 "+test=scan"],
+                 "+test=scan", "+test=vectors"],
     "instance": "dut.u_chan0"
   },
   "spec": "doc/spec.rst",

@@ -213,6 +213,54 @@ for at least 20 ns after every PLL clock runs, which adds the time the clock
 muxes need to settle (two edges of each input). In shift mode the resets are
 not used.
 
+Each synchronizer output is a reset copy, and every synchronizer in the table
+below has two stages. A copy is asserted on the second edge of its clock after
+its source falls and released on the second edge after its source rises. The
+flops that take it are therefore reset from the third edge after the fall up
+to and including the second edge after the rise. A source that changes close
+to an edge can be taken one edge later.
+
+.. list-table:: Reset copies
+   :header-rows: 1
+   :widths: 26 8 18 48
+
+   * - synchronizer
+     - clock
+     - source
+     - taken by
+   * - ``u_clkrst.u_lrst_sync``
+     - lclk
+     - ``lrst_n``
+     - the top's lclk logic
+   * - ``u_clkrst.u_mrst_sync``
+     - lclk
+     - ``mrst_n``
+     - the top's lost marking, stale clearing and ``ord_ready``
+   * - ``u_clkrst.u_prst_sync``
+     - pclk
+     - ``prst_n``
+     - APB
+   * - ``u_chanN.u_sync_rst_mclk``
+     - mclk
+     - ``mrst_n``
+     - the partition's mclk logic: AXI input, line assembly, encoder, macro
+       write and ``rate_held``
+   * - ``u_chanN.u_sync_rst_lclk``
+     - lclk
+     - ``mrst_n``
+     - the read sides of the status and completion FIFOs
+   * - ``u_chanN.u_sync_rst_seen``
+     - mclk
+     - the partition's lclk copy
+     - the write sides of both FIFOs, and ``rready`` and ``bready``
+
+When mrst_n rises, the partition's lclk copy is released on the second lclk
+edge after it, and ``u_sync_rst_seen`` follows two mclk edges later.
+``chN_rready`` and ``chN_bready`` are registered behind it, so they first rise
+on the third mclk edge after the partition's lclk copy is released. A rate
+change, or the top's lclk reset through ``rate_hold``, can hold them low for
+longer.
+
 During the top's lclk reset ``rate_hold`` is high, so the partitions hold
 their AXI ports until the rate-change controller has seen its muxes again.
 After the reset the block resumes if its muxes report ``rate_req``, and
@@ -230,13 +278,19 @@ credits after ``ord_ready`` first rises after lrst_n.
 mrst_n alone
 ^^^^^^^^^^^^
 
-Lines in assembly and every word in the partitions' FIFOs are dropped. The
+Lines in assembly and every word in the partitions' FIFOs are dropped. While
+a partition's mclk copy is asserted, it writes nothing into its macros.
+``mem_wen`` is cleared at every mclk edge at which the macro write stage is
+reset, the first one included, and stays low until a line that arrives after
+the release is written. A line whose halves are being written when the reset
+begins is therefore cut short, and its status is never pushed. ``mem_waddr``
+is cleared to 0, and ``mem_wdata`` is undefined while no macro is enabled. The
 macros are not cleared: a line whose status has reached the top stays valid,
-and its data was completely written before its status was pushed. In the top,
-the lclk copy of ``mrst_n`` marks every expected entry without a status as lost
-and keeps ``ord_ready`` low until it releases. A record taken between the
-assertion of the pin and the assertion of the lclk copy sets its entry
-expected and so is marked lost too. A lost line is released in its order as a
+its data was completely written before its status was pushed, and it leaves
+unchanged after the reset. In the top, the lclk copy of ``mrst_n`` marks every
+expected entry without a status as lost and keeps ``ord_ready`` low until it
+releases. A record taken between the assertion of the pin and the assertion of
+the lclk copy sets its entry expected and so is marked lost too. A lost line is released in its order as a
 poisoned line of length 0 with code ``LOST``, so the host sees an error and
 never a hang. Write responses in a partition's completion FIFO are dropped as
 well. The link layer must end every write that was outstanding at the reset

@@ -13,6 +13,7 @@ module rpk_tb;
 
   localparam int ISSUE_RAW_ROTATE = 0;
   localparam int ISSUE_MIXED = 1;
+  localparam int ISSUE_VECTORS = 2;
 
   localparam int FAULT_NONE = 0;
   localparam int FAULT_RESP = 1;
@@ -533,6 +534,7 @@ module rpk_tb;
   bit first_cycle_record = 1'b0;
   bit first_cycle_credit = 1'b0;
   int rotate_channel = 0;
+  int next_vector [8];
   int last_issue_chan = -1;
   bit choice_valid = 1'b0;
   int choice_chan = 0;
@@ -988,6 +990,92 @@ module rpk_tb;
     end
   end
 
+  // partition reset release against the pin
+  // the readies are held to rising exactly on the third mclk edge after the lclk copy releases only
+  // after mrst_n alone, since a rate change or lrst_n can hold them longer. an edge within 1 ps of the
+  // event that it counts from may fall either side, so it is counted, and that release is then only
+  // checked for not coming early.
+  localparam realtime SAME_TIME = 0.001;
+  localparam int RELEASE_MCLK_EDGES = 3;
+
+  realtime mrst_fall_at = -1.0;
+  realtime mrst_rise_at = -1.0;
+  realtime lrst_change_at = 0.0;
+  realtime lclk_copy_release_at = -1.0;
+  int release_lclk_edges = 0;
+  bit release_exact = 1'b0;
+  bit release_loose = 1'b0;
+  int release_mclk_edges [8];
+  bit release_waiting [8];
+  bit release_loose_chan [8];
+  int releases_exact = 0;
+  int releases_loose = 0;
+
+  always @(posedge lrst_n or negedge lrst_n) begin
+    lrst_change_at = $realtime;
+  end
+
+  always @(posedge mrst_n or negedge mrst_n) begin
+    lclk_copy_release_at = -1.0;
+    release_lclk_edges = 0;
+    release_loose = 1'b0;
+    release_exact = 1'b0;
+    if (!mrst_n) begin
+      mrst_fall_at = $realtime;
+    end else begin
+      mrst_rise_at = $realtime;
+      release_exact = !test_mode && lrst_n && lrst_change_at < mrst_fall_at - 100.0
+                      && rate_state == RATE_STEADY && !switch_window;
+    end
+    for (int c = 0; c < 8; c++) begin
+      release_waiting[c] = mrst_n && mrst_fall_at >= 0.0 && $realtime - mrst_fall_at >= 12.0 - SAME_TIME;
+      release_mclk_edges[c] = 0;
+      release_loose_chan[c] = 1'b0;
+    end
+  end
+
+  always @(posedge link_lclk) begin
+    if (mrst_n && mrst_rise_at >= 0.0 && release_lclk_edges < 2) begin
+      if ($realtime - mrst_rise_at < SAME_TIME) begin
+        release_loose = 1'b1;
+      end
+      release_lclk_edges++;
+      if (release_lclk_edges == 2) begin
+        lclk_copy_release_at = $realtime;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_release
+    always @(posedge ctrl_mclk[c]) begin
+      if (release_waiting[c] && lclk_copy_release_at >= 0.0) begin
+        if ($realtime - lclk_copy_release_at < SAME_TIME) begin
+          release_loose_chan[c] = 1'b1;
+        end
+        release_mclk_edges[c]++;
+      end
+      #(SAMPLE_DELAY);
+      if (release_waiting[c]) begin
+        if (release_mclk_edges[c] < RELEASE_MCLK_EDGES && (ch_rready[c] || ch_bready[c])) begin
+          fail($sformatf("channel %0d: rready %0b bready %0b %0d mclk edges after the lclk copy of mrst_n released, before %0d",
+                         c, ch_rready[c], ch_bready[c], release_mclk_edges[c], RELEASE_MCLK_EDGES));
+          release_waiting[c] = 1'b0;
+        end else if (release_mclk_edges[c] == RELEASE_MCLK_EDGES) begin
+          if (release_exact && !release_loose && !release_loose_chan[c]) begin
+            releases_exact++;
+            if (!ch_rready[c] || !ch_bready[c]) begin
+              fail($sformatf("channel %0d: rready %0b bready %0b on mclk edge %0d after the lclk copy of mrst_n released",
+                             c, ch_rready[c], ch_bready[c], RELEASE_MCLK_EDGES));
+            end
+          end else begin
+            releases_loose++;
+          end
+          release_waiting[c] = 1'b0;
+        end
+      end
+    end
+  end
+
   // flit words against the scoreboard
   function automatic void check_line(int lane, int offset, logic [511:0] data, output int length);
     int tag;
@@ -1155,6 +1243,11 @@ module rpk_tb;
       choice_chan = rotate_channel;
       rotate_channel = (rotate_channel + 1) % 8;
       choice_vector = pick_vector(4);
+    end else if (issue_mode == ISSUE_VECTORS) begin
+      choice_chan = rotate_channel;
+      rotate_channel = (rotate_channel + 1) % 8;
+      choice_vector = next_vector[choice_chan];
+      next_vector[choice_chan] = (next_vector[choice_chan] + 1) % vector_count;
     end else if (pattern_chan.size() > 0) begin
       choice_chan = pattern_chan.pop_front();
       choice_vector = pick_vector(pattern_length.pop_front());
@@ -2137,6 +2230,95 @@ module rpk_tb;
     end
     $display("mrst_n sweep: %0d lines lost, %0d kept", lost_in_sweep, kept_in_sweep);
     check_counters("after the mrst_n sweep");
+
+    for (int step = 0; step < 8; step++) begin
+      held_lines_across_mrst(step);
+    end
+    check_counters("after mrst_n with lines held in the top");
+    $display("partition releases after mrst_n: %0d timed to the edge, %0d only for not coming early",
+             releases_exact, releases_loose);
+    if (releases_exact == 0) begin
+      fail("no partition release after mrst_n was timed to the edge");
+    end
+  endtask
+
+  // lines whose statuses have reached the top wait there for credits while their channel writes
+  // raw lines back to back, and mrst_n falls 0.7 ns later at each step, so that over the eight steps
+  // the mclk copy asserts in every cycle of a line's two writes and two idle cycles
+  task automatic held_lines_across_mrst(input int step);
+    int chan;
+    int held_tags [$];
+    special_t special;
+    realtime start;
+
+    // use up the block's credits
+    buffer_hold_min = 1000000;
+    buffer_hold_max = 1000000;
+    latency_min_ns = 10;
+    latency_max_ns = 20;
+    gap_percent = 0;
+    issue_mode = ISSUE_RAW_ROTATE;
+    choice_valid = 1'b0;
+    issue_remaining = block_credits;
+    issue_enable = 1'b1;
+    wait_issued(2000.0);
+    issue_enable = 1'b0;
+    start = $realtime;
+    while (block_credits > 0 && $realtime - start < 2000.0) begin
+      @(posedge link_lclk);
+    end
+    if (block_credits > 0) begin
+      fail($sformatf("held lines, step %0d: %0d credits still unused", step, block_credits));
+      return;
+    end
+
+    // entries 0 to 15 of one channel, delivered
+    chan = random_range(0, 7);
+    start = $realtime;
+    for (int entry = 0; entry < 24; entry++) begin
+      while (!entry_free(chan, entry) && $realtime - start < 2000.0) begin
+        @(posedge link_lclk);
+      end
+      if (!entry_free(chan, entry)) begin
+        fail($sformatf("held lines, step %0d: channel %0d entry %0d never came free", step, chan, entry));
+        return;
+      end
+    end
+    for (int entry = 0; entry < 16; entry++) begin
+      special = make_special(chan, entry, pick_vector(random_range(1, 4)), 1'b1);
+      held_tags.push_back(int'(special.tag[0]));
+      special_records.push_back(special);
+    end
+    wait_specials_sent();
+    start = $realtime;
+    foreach (held_tags[i]) begin
+      while (!line_done[held_tags[i]] && $realtime - start < 2000.0) begin
+        @(posedge link_lclk);
+      end
+      if (!line_done[held_tags[i]]) begin
+        fail($sformatf("held lines, step %0d: the burst of tag %0d was never taken", step, held_tags[i]));
+        return;
+      end
+    end
+    #(100.0);
+
+    // entries 16 to 23 written back to back through the reset
+    read_hold = 1'b1;
+    for (int entry = 16; entry < 24; entry++) begin
+      special_records.push_back(make_special(chan, entry, pick_vector(4), 1'b1));
+    end
+    wait_specials_sent();
+    #(latency_max_ns + 10.0);
+    read_hold = 1'b0;
+    #(15.0 + 0.7 * real'(step));
+    pulse_resets(1'b0, 1'b1, 12.0);
+    wait_ord_ready(2000.0, $sformatf("after mrst_n with lines held, step %0d", step));
+
+    // credits return, and every held line must leave as it was written
+    foreach (buffer_free_cycle[i]) begin
+      buffer_free_cycle[i] = link_cycle + 1;
+    end
+    drain(4000.0, $sformatf("lines held across mrst_n, step %0d", step));
   endtask
 
   task automatic run_resets();
@@ -2409,6 +2591,30 @@ module rpk_tb;
     check_counters("after the error writes");
   endtask
 
+  // every vector once on each channel, each channel starting at its own place in the list
+  task automatic run_vectors();
+    power_up(1'b0);
+    for (int c = 0; c < 8; c++) begin
+      next_vector[c] = c * vector_count / 8;
+    end
+    issue_mode = ISSUE_VECTORS;
+    choice_valid = 1'b0;
+    per_channel_limit = 24;
+    total_limit = 200;
+    latency_min_ns = 20;
+    latency_max_ns = 60;
+    response_percent = 2;
+    issue_remaining = 8 * vector_count;
+    issue_enable = 1'b1;
+    wait_issued(20000.0);
+    drain(4000.0, "vectors");
+    if (lines_out != 8 * vector_count) begin
+      fail($sformatf("%0d lines left, expected %0d", lines_out, 8 * vector_count));
+    end
+    check_counters("after the vectors");
+    expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR after the vectors");
+  endtask
+
   // every tree on scan_clk with scan_en low, so the block runs at 10 ns throughout
   task automatic run_scan();
     power_up(1'b0);
@@ -2421,6 +2627,135 @@ module rpk_tb;
     drain(20000.0, "in test mode");
     check_counters("in test mode");
     expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR in test mode");
+  endtask
+
+  // status table cases, each status checked on ORPHANS and the orphan flag of ERROR. no credit is
+  // returned until the end, so lines and lost entries stay in the table.
+  int orphans_seen = 0;
+
+  task automatic wait_burst_taken(input int chan, input int entry, input string row);
+    realtime start;
+    start = $realtime;
+    while (entry_pending[chan][entry] && $realtime - start < 1000.0) begin
+      @(posedge link_lclk);
+    end
+    if (entry_pending[chan][entry]) begin
+      fail($sformatf("%s: the burst for channel %0d entry %0d was never taken", row, chan, entry));
+    end
+  endtask
+
+  task automatic expect_orphan_row(input int count, input bit flag, input string row);
+    logic [31:0] orphans;
+    logic [31:0] error;
+    wait_link(40);
+    read_register(ADDR_ORPHANS, orphans);
+    read_register(ADDR_ERROR, error);
+    $display("orphan row %s: ORPHANS %0d ERROR %h, expected %0d and %h (%s)", row, orphans, error, count,
+             flag ? ERROR_ORPHAN : 4'h0,
+             (int'(orphans) == count && error == (flag ? 32'(ERROR_ORPHAN) : 32'h0)) ? "pass" : "FAIL");
+    if (int'(orphans) != count) begin
+      fail($sformatf("%s: ORPHANS reads %0d, expected %0d", row, orphans, count));
+    end
+    if (error != (flag ? 32'(ERROR_ORPHAN) : 32'h0)) begin
+      fail($sformatf("%s: ERROR reads %h, the orphan flag must be %0b", row, error, flag));
+    end
+    write_error(32'(ERROR_ORPHAN));
+    flags_expected &= ~ERROR_ORPHAN;
+    orphans_seen = count;
+    orphans_min = count;
+    orphans_max = count;
+  endtask
+
+  // a status held in its partition by lrst_n is taken in the cycle in which lrst_n and mrst_n
+  // change together, which is the last cycle before the partition's lclk copy of mrst_n clears its
+  // status output. the table sees it with the top's lclk copy of mrst_n asserted, and a status
+  // taken before lrst_n would have been cleared from ORPHANS with the rest.
+  task automatic status_into_mrst(input int chan, input int entry, input bit record, input string row);
+    if (record) begin
+      special_records.push_back(make_special(chan, entry, pick_vector(4), 1'b1));
+      wait_specials_sent();
+    end else begin
+      send_orphan(chan, entry, pick_vector(4));
+    end
+    wait_burst_taken(chan, entry, row);
+    lrst_n = 1'b0;
+    link_reset_begin();
+    #(40.0);
+    @(posedge link_lclk);
+    #(0.3);
+    lrst_n = 1'b1;
+    mrst_n = 1'b0;
+    memory_reset_begin();
+    #(20.0);
+    mrst_n = 1'b1;
+    wait_ready_after_reset = 1'b1;
+    wait_ord_ready(2000.0, $sformatf("after a status for %s", row));
+    expect_orphan_row(1, 1'b0, row);
+  endtask
+
+  task automatic run_orphans();
+    credits_enable = 1'b0;
+    power_up(1'b0);
+    response_percent = 0;
+    latency_min_ns = 10;
+    latency_max_ns = 20;
+    gap_percent = 0;
+    expect_orphan_row(0, 1'b0, "none yet");
+
+    // expected, not valid
+    special_records.push_back(make_special(0, 0, pick_vector(4), 1'b1));
+    wait_specials_sent();
+    wait_burst_taken(0, 0, "an expected entry");
+    expect_orphan_row(0, 1'b0, "an expected entry");
+
+    // already valid, then not expected
+    send_orphan(0, 0, pick_vector(2));
+    wait_burst_taken(0, 0, "a valid entry");
+    expect_orphan_row(1, 1'b1, "a valid entry");
+    send_orphan(1, 0, pick_vector(1));
+    wait_burst_taken(1, 0, "an entry not expected");
+    expect_orphan_row(2, 1'b1, "an entry not expected");
+
+    // lost: the controller forgets a held read in mrst_n alone, and a burst for its entry comes later
+    read_hold = 1'b1;
+    special_records.push_back(make_special(2, 0, pick_vector(4), 1'b1));
+    wait_specials_sent();
+    wait_link(10);
+    offset_in_cycle();
+    pulse_resets(1'b0, 1'b1, 12.0);
+    read_hold = 1'b0;
+    wait_ord_ready(2000.0, "after mrst_n with a held read");
+    expect_orphan_row(2, 1'b0, "none, after mrst_n");
+    send_orphan(2, 0, pick_vector(3));
+    wait_burst_taken(2, 0, "a lost entry");
+    expect_orphan_row(3, 1'b0, "a lost entry");
+
+    // stale: a held read across lrst_n alone, which also clears the counters
+    read_hold = 1'b1;
+    special_records.push_back(make_special(3, 0, pick_vector(4), 1'b1));
+    wait_specials_sent();
+    wait_link(10);
+    offset_in_cycle();
+    pulse_resets(1'b1, 1'b0, 12.0);
+    wait_link(30);
+    expect_state(1'b0, 1'b0, 1'b0, 1'b1, 0, "with a stale entry");
+    read_hold = 1'b0;
+    wait_ord_ready(2000.0, "once the stale read returned");
+    expect_orphan_row(1, 1'b0, "a stale entry");
+
+    // free, and stale, while the lclk copy of mrst_n is asserted
+    status_into_mrst(4, 0, 1'b0, "a free entry in mrst_n");
+    status_into_mrst(5, 0, 1'b1, "a stale entry in mrst_n");
+
+    // credits, and traffic through the same entries
+    credits_enable = 1'b1;
+    mixed_traffic(200);
+    wait_issued(5000.0);
+    drain(4000.0, "after the orphan cases");
+    orphans_min = orphans_seen;
+    orphans_max = orphans_seen;
+    check_counters("after the orphan cases");
+    expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR after the orphan cases");
   endtask
 
   // run
@@ -2461,6 +2796,10 @@ module rpk_tb;
       ctrl_lrst_edges[c] = 0;
       ctrl_drive_delay[c] = ((c + seed) % 2 == 1) ? LATE_DRIVE_DELAY * scale : DRIVE_DELAY;
       ctrl_was_reset[c] = 1'b0;
+      next_vector[c] = 0;
+      release_mclk_edges[c] = 0;
+      release_waiting[c] = 1'b0;
+      release_loose_chan[c] = 1'b0;
       for (int e = 0; e < 32; e++) begin
         entry_busy[c][e] = 1'b0;
         entry_pending[c][e] = 1'b0;
@@ -2526,6 +2865,8 @@ module rpk_tb;
       "credits": run_credits();
       "apb": run_apb();
       "scan": run_scan();
+      "vectors": run_vectors();
+      "orphans": run_orphans();
       default: fail($sformatf("no run named %s", test_name));
     endcase
 

@@ -46,6 +46,7 @@ module top_status
 
   logic [TABLE_ENTRIES-1:0]          waiting;
   logic [TABLE_ENTRIES-1:0]          in_use;
+  logic [TABLE_ENTRIES-1:0]          lost;
   logic [TABLE_ENTRIES-1:0]          status_hit;
   logic [TABLE_ENTRIES-1:0]          record_hit;
   logic [TABLE_ENTRIES-1:0]          free_hit;
@@ -66,9 +67,9 @@ module top_status
   logic                              stale_clear;
 
   logic [CHANNELS-1:0]               orphan;
-  logic [CHANNELS-1:0]               stale_drop;
+  logic [CHANNELS-1:0]               legal_drop;
   logic [CHANNELS-1:0]               orphan_seen;
-  logic [CHANNELS-1:0]               stale_seen;
+  logic [CHANNELS-1:0]               legal_seen;
 
   // statuses are registered at the port, and the table follows statuses,
   // records, frees and both resets one edge late, so that their order is
@@ -167,6 +168,7 @@ module top_status
     end
 
     assign line_class[index] = class_kept;
+    assign lost[index] = valid[index] & (class_kept == CLASS_LOST);
   end
 
   assign stale_any = |stale;
@@ -243,26 +245,34 @@ module top_status
     logic [ENTRIES-1:0] waiting_row;
     logic [ENTRIES-1:0] in_use_row;
     logic [ENTRIES-1:0] stale_row;
+    logic [ENTRIES-1:0] lost_row;
 
     assign waiting_row = waiting[ENTRIES*channel +: ENTRIES];
     assign in_use_row = in_use[ENTRIES*channel +: ENTRIES];
     assign stale_row = stale[ENTRIES*channel +: ENTRIES];
+    assign lost_row = lost[ENTRIES*channel +: ENTRIES];
     assign orphan[channel] = status_seen[channel]
                            & ~(waiting_row[status_entry[channel]] | (record_match[channel] & ~in_use_row[status_entry[channel]]));
-    assign stale_drop[channel] = stale_row[status_entry[channel]];
+
+    // a status popped around an mrst_n may find its entry stale, lost, or
+    // free while mrst_n is still asserted. It is counted but leaves the flag
+    // clear.
+    assign legal_drop[channel] = stale_row[status_entry[channel]]
+                               | lost_row[status_entry[channel]]
+                               | (table_mlost & ~in_use_row[status_entry[channel]]);
   end
 
   always_ff @(posedge lclk) begin
     if (table_lrst) begin
       orphan_seen <= '0;
-      stale_seen <= '0;
+      legal_seen <= '0;
     end else begin
       orphan_seen <= orphan;
-      stale_seen <= stale_drop;
+      legal_seen <= legal_drop;
     end
   end
 
-  assign flag_orphan = |(orphan_seen & ~stale_seen);
+  assign flag_orphan = |(orphan_seen & ~legal_seen);
 
   always_comb begin
     ev_orphans = '0;

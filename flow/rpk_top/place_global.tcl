@@ -48,23 +48,108 @@ foreach bterm [$block getBTerms] {
 }
 join_fences
 
-# The status table's lookup muxes are wide AND-OR cells at about 38 pins per
-# um2 of cell area, so at the placement density their root reached 27
-# pins/um2 and 1,900 router markers. A partial blockage over the whole cone
-# caps its cell area near 50% in global placement. The detailed placer would
-# take the blockage as a full one and empty the box, so it goes before the
-# database is written.
-set die [$block getDieArea]
-set die_east [expr {[$die xMax] / double([$block getDbUnitsPerMicron])}]
-set die_middle [expr {([$die yMin] + [$die yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-set lookup_root [create_blockage -region [list [expr {$die_east - 21.0}] [expr {$die_middle - 29.0}] \
-  [expr {$die_east - 3.0}] [expr {$die_middle + 13.0}]] -max_density 70]
-
-# global placement, pins moved to their cells, then placement with timing
+# global placement, then the pins moved to their cells
 global_placement -skip_io -density 0.75
 constrain_pin_edges
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144 -corner_avoidance 4.0
-global_placement -timing_driven -density 0.75
 
-odb::dbBlockage_destroy $lookup_root
+# The status table's lookup muxes are wide AND-OR cells at about 38 pins per
+# um2 of cell area. Packed to the placement density, their root reached 27
+# pins/um2 and left 1,900 router markers, and a blockage fixed to the die
+# only moved the root beside it. So the box is taken from the cone's own
+# cells where the first placement put them. The cone is spread inside it in the
+# placement with timing, and the box grows once if the cone leaves it.
+proc lookup_cone {} {
+  set drivers {}
+  set names {lookup_ready* lookup_len* lookup_code* lookup_poison*}
+  foreach net [get_nets -quiet [concat $names [lmap name $names {string cat u_status/ $name}]]] {
+    lappend drivers {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+  }
+  if {[llength $drivers] == 0} {
+    error "place_global: no driver of the status lookup's outputs"
+  }
+  set cone {}
+  foreach cell [get_fanin -to $drivers -flat -only_cells] {
+    set inst [$::block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+      lappend cone $inst
+    }
+  }
+  return $cone
+}
+
+# the box holds the middle 96% of the cone in each direction, with a margin
+proc cone_box {insts margin} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set xs [lsort -real [lmap inst $insts {expr {[lindex [$inst getLocation] 0] / double($dbu)}}]]
+  set ys [lsort -real [lmap inst $insts {expr {[lindex [$inst getLocation] 1] / double($dbu)}}]]
+  set low [expr {int(0.02 * [llength $xs])}]
+  set high [expr {[llength $xs] - 1 - $low}]
+  set core [$::block getCoreArea]
+  list [expr {max([lindex $xs $low] - $margin, [$core xMin] / double($dbu))}] \
+       [expr {max([lindex $ys $low] - $margin, [$core yMin] / double($dbu))}] \
+       [expr {min([lindex $xs $high] + $margin, [$core xMax] / double($dbu))}] \
+       [expr {min([lindex $ys $high] + $margin, [$core yMax] / double($dbu))}]
+}
+
+# signal pins per um2 in 4 um bins over the box, the router's supply being about 24
+proc pin_density {box} {
+  set dbu [$::block getDbUnitsPerMicron]
+  lassign $box x0 y0 x1 y1
+  set bins [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+      continue
+    }
+    set pins 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        incr pins
+      }
+    }
+    dict incr bins [expr {int(($x - $x0) / 4.0)}],[expr {int(($y - $y0) / 4.0)}] $pins
+  }
+  set worst 0
+  set over 0
+  dict for {bin pins} $bins {
+    set density [expr {$pins / 16.0}]
+    set worst [expr {max($worst, $density)}]
+    if {$density > 24.0} {
+      incr over
+    }
+  }
+  list $worst $over
+}
+
+set cone [lookup_cone]
+set box [cone_box $cone 3.0]
+lassign [pin_density $box] worst over
+puts [format "lookup cone: %d cells in %.1f %.1f %.1f %.1f um, %.1f pins/um2 at most, %d bins over 24" \
+  [llength $cone] {*}$box $worst $over]
+
+# The detailed placer would take the partial blockage as a full one and
+# empty the box, so it goes before the database is written.
+for {set round 1} {$round <= 2} {incr round} {
+  set lookup_root [create_blockage -region $box -max_density 70]
+  global_placement -timing_driven -density 0.75
+  odb::dbBlockage_destroy $lookup_root
+
+  set spread [cone_box $cone 0.0]
+  lassign [pin_density [cone_box $cone 3.0]] worst over
+  puts [format "lookup cone, round %d: in %.1f %.1f %.1f %.1f um, %.1f pins/um2 at most, %d bins over 24" \
+    $round {*}$spread $worst $over]
+  lassign $box x0 y0 x1 y1
+  lassign $spread u0 v0 u1 v1
+  if {$u0 >= $x0 && $v0 >= $y0 && $u1 <= $x1 && $v1 <= $y1} {
+    break
+  }
+  set box [list [expr {min($x0, $u0 - 3.0)}] [expr {min($y0, $v0 - 3.0)}] \
+               [expr {max($x1, $u1 + 3.0)}] [expr {max($y1, $v1 + 3.0)}]]
+}
 write_db $::env(TOP_DIR)/3_1_gplace.odb

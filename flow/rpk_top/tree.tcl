@@ -170,6 +170,19 @@ proc pin_xy {iterm} {
   list $x $y
 }
 
+# The muxes' gates and OR come from the RTL at x1 in the regular Vt, and
+# took 60 ps at SS from the ports to the first tree buffer. Stronger cells
+# of the same function take about half.
+foreach clock {lclk mclk} {
+  foreach {cell master} $clock_mux_cells {
+    set inst [$block findInst u_clkrst/u_${clock}_mux/$cell]
+    if {$inst eq "NULL"} {
+      error "tree: no u_clkrst/u_${clock}_mux/$cell"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+
 # A buffer beside each clock port drives its mux leg and the leg's
 # synchronizer, so that no register hangs on a port's own wire.
 foreach port $clock_ports {
@@ -216,6 +229,22 @@ set top_registers [register_pins [$block findNet lclk]]
 set pclk_registers [register_pins [$block findNet pclk_tree]]
 build_clock_tree [$block findNet lclk] $clock_tree_limits $clock_tree_cells
 build_clock_tree [$block findNet pclk_tree] $clock_tree_limits $clock_tree_cells
+
+# A leaf named after a gated net inside a module (u_status/g_entry[0].entry_clk)
+# reads as a cell of that module in the SPEF, whose reader then leaves the
+# leaf without parasitics. The tree's own cells and nets take underscores.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_* $name] && [string first / $name] >= 0} {
+    set output [[$inst findITerm Y] getNet]
+    if {![$inst rename [string map {/ _} $name]] || ![$output rename [string map {/ _} [$output getName]]]} {
+      error "tree: cannot rename $name"
+    }
+    incr renamed
+  }
+}
+puts "tree: $renamed leaf buffers and their nets renamed"
 
 # In shift every tree runs on scan_clk, and the pclk registers launch into
 # the top's lclk registers, so the pclk tree gets a delay chain ahead of its
@@ -267,6 +296,20 @@ foreach inst [$block getInsts] {
 }
 set lane_y [expr {($north_bottom + $south_top) / 2}]
 
+# The lane channel carries the two read buses, and the global router
+# detoured the trunks and the H-tree around them, up to 3.5 times their
+# length, while M6 over the partitions stayed nearly empty. So the trunk,
+# the centre and the halves run along the north partitions' lower edge,
+# and only the drops to the column nodes cross the macro row, upright.
+set partition_bottom Inf
+set partition_east -Inf
+foreach n {0 1 2 3} {
+  set box [[$block findInst u_chan$n] getBBox]
+  set partition_bottom [expr {min($partition_bottom, [$box yMin])}]
+  set partition_east [expr {max($partition_east, [$box xMax])}]
+}
+set tree_y [expr {$partition_bottom - [um $tree_edge_gap]}]
+
 # The placer leaves the muxes wherever their select logic pulls them, so
 # both come up to the lane beside their ports, and the trunks start straight.
 set shift [expr {$lane_y - $mux_y}]
@@ -291,14 +334,16 @@ set partition_pins {}
 set macro_chains {}
 foreach clock {lclk mclk} offset {-0.8 0.8} macro_pin {rclk wclk} {
   set y [expr {$lane_y + [um $offset]}]
+  set top_y [expr {$tree_y + [um $offset]}]
   set start [buffer_at $clock_tree_cells_mux ${clock}_mux [$block findNet $clock] $mux_x $mux_y]
-  set trunk [wire_chain $clock_tree_cells_trunk ${clock}_trunk $start [list $mux_x $y] [list $centre_x $y] $trunk_pitch]
+  set rise [wire_chain $clock_tree_cells_trunk ${clock}_rise $start [list $mux_x $y] [list $mux_x $top_y] $trunk_pitch]
+  set trunk [wire_chain $clock_tree_cells_trunk ${clock}_trunk $rise [list $mux_x $top_y] [list $centre_x $top_y] $trunk_pitch]
   dict set trunks $clock $trunk
-  set chain [delay_chain ${clock}_part_delay $trunk $centre_x $y]
+  set chain [delay_chain ${clock}_part_delay $trunk $centre_x $top_y]
   dict set partition_chains $clock $chain
-  set centre [buffer_at $clock_tree_cells_node ${clock}_centre [lindex $chain end] $centre_x $y]
+  set centre [buffer_at $clock_tree_cells_node ${clock}_centre [lindex $chain end] $centre_x $top_y]
   foreach half {0 1} {
-    set half_net [buffer_at $clock_tree_cells_node ${clock}_half$half $centre [lindex $halves $half] $y]
+    set half_net [buffer_at $clock_tree_cells_node ${clock}_half$half $centre [lindex $halves $half] $top_y]
     foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
       set column_x [lindex $columns $column]
       set node [buffer_at $clock_tree_cells_node ${clock}_column$column $half_net $column_x $y]
@@ -326,9 +371,14 @@ foreach clock {lclk mclk} offset {-0.8 0.8} macro_pin {rclk wclk} {
   }
 }
 
-# the east root follows the trunk on from the die centre, behind a delay chain of its own
+# the east root follows the trunk on from the die centre along the same
+# edge, behind a delay chain of its own
+set east_edge_x [expr {$partition_east + [um 3.0]}]
+set east_top_y [expr {$tree_y - [um 0.8]}]
 set east_net [wire_chain $clock_tree_cells_trunk lclk_east [dict get $trunks lclk] \
-  [list $centre_x [expr {$lane_y - [um 0.8]}]] [list $east_x $east_y] $trunk_pitch]
+  [list $centre_x $east_top_y] [list $east_edge_x $east_top_y] $trunk_pitch]
+set east_net [wire_chain $clock_tree_cells_trunk lclk_east_drop $east_net \
+  [list $east_edge_x $east_top_y] [list $east_x $east_y] $trunk_pitch]
 set east_chain [delay_chain lclk_east_delay $east_net $east_x $east_y]
 [$east_root findITerm A] connect [lindex $east_chain end]
 
@@ -358,6 +408,7 @@ proc tap_target {group} {
     partition {expr {[mean_arrival $::top_registers] + $::top_register_early - [dict get $::partition_insertion lclk]}}
     macro {expr {[partition_arrival $clock [list [pin_of u_chan$n $clock]]] - $::macro_clock_early}}
     pclk {mean_arrival $::top_registers}
+    shift {expr {[mean_arrival [dict get $::partition_pins lclk]] - $::mux_offset + $::shift_mclk_late}}
   }
 }
 proc tap_sinks {group} {
@@ -367,6 +418,7 @@ proc tap_sinks {group} {
     partition {dict get $::partition_pins lclk}
     macro {macro_pins $clock $n}
     pclk {set ::pclk_registers}
+    shift {dict get $::partition_pins mclk}
   }
 }
 
@@ -386,10 +438,16 @@ if {$top_bare <= $partition_bare - $top_register_early} {
   set group {partition lclk}
   set chain $partition_chain
 }
-tap_chain [dict get $partition_chains mclk] [dict get $partition_pins mclk] -Inf
 settle
 set loads [inputs_on [lindex $chain end]]
 dict set taps $group [list [lindex $chain [tap_chain $chain [tap_sinks $group] [tap_target $group]]] $loads]
+settle
+
+# the mclk pins follow the lclk pins, with the muxes' own difference taken out
+set mux_offset [expr {[net_arrival [$block findNet lclk]] - [net_arrival [$block findNet mclk]]}]
+set chain [dict get $partition_chains mclk]
+set loads [inputs_on [lindex $chain end]]
+dict set taps {shift mclk} [list [lindex $chain [tap_chain $chain [tap_sinks {shift mclk}] [tap_target {shift mclk}]]] $loads]
 settle
 
 set loads [inputs_on [lindex $pclk_chain end]]
@@ -427,6 +485,10 @@ foreach clock {lclk mclk} macro_pin {rclk wclk} {
       $pin [expr {$pin + [dict get $partition_insertion $clock]}] \
       [tcl::mathfunc::min {*}$macros] [tcl::mathfunc::max {*}$macros]]
   }
+}
+for {set n 0} {$n < 8} {incr n} {
+  lappend lines [format "shift u_chan%d: lclk pin %.1f ps after mclk pin, the muxes' difference taken out" $n \
+    [expr {[arrival [pin_of u_chan$n lclk]] - [arrival [pin_of u_chan$n mclk]] - $mux_offset}]]
 }
 set times [lmap term $order_pins {arrival $term}]
 lappend lines [format "lclk order macro: %.1f and %.1f ps" {*}$times]

@@ -18,8 +18,15 @@ set clock_tree_cells_partition BUFx12_ASAP7_75t_SL
 set clock_tree_cells_macro BUFx4_ASAP7_75t_SL
 set clock_tree_cells_delay BUFx2_ASAP7_75t_L
 set clock_tree_cells_port BUFx6f_ASAP7_75t_SL
+set clock_mux_cells {
+  u_gate0 ICGx3_ASAP7_75t_SL
+  u_gate1 ICGx3_ASAP7_75t_SL
+  u_gate_scan ICGx3_ASAP7_75t_SL
+  u_or OR3x4_ASAP7_75t_SL
+}
 set clock_ports $lane_clock_ports
 set trunk_pitch 90.0
+set tree_edge_gap 1.6
 set delay_chain_length 14
 set pclk_chain_length 24
 set delay_cell_ps 25.0
@@ -36,6 +43,12 @@ set macro_clock_early 25.0
 # before the partitions' registers, which keeps their latest under the
 # insertion limit.
 set top_register_early 12.5
+
+# In shift both trees run on scan_clk, and a partition's crossings between
+# them hold at FF only while its lclk pin comes between 20.2 ps before and
+# 8.6 ps after its mclk pin. The mclk pins aim 10 ps after the lclk pins at
+# SS, which is about 6 ps at FF.
+set shift_mclk_late 10.0
 
 # repair margins, with room for the few ps that extraction takes
 set setup_margin 10

@@ -4,19 +4,108 @@ PESSAC-RPK integration notes
 ``rpk_top`` is the whole read-response path of the part. It sits between the
 eight LPDDR5X channel controllers and the CXL link layer, takes the
 controllers' AXI4 R and B channels at mclk and sends flit words to the link
-layer at lclk. It is delivered as one hard block that holds its eight
-partitions and all 33 macros. The ports, transfer rules and registers are
-given in the interface description, and the function in the specification.
+layer at lclk. It is delivered as one hard block of 388.368 by 252.180 um
+that holds its eight partitions (``u_chan0`` to ``u_chan7``, each a copy of
+the hardened ``rpk_chan``) and all 33 ``fakeregfile_64x64`` macros. The ports,
+transfer rules and registers are given in the interface description, and the
+function in the specification.
+
+The block is not signed off. The figures below are those of the latest runs,
+named with each figure, and signoff/pending lists what is still missed.
+
+Floorplan and pins
+------------------
+
+Four partitions sit along the north edge (``u_chan0`` to ``u_chan3`` from
+west to east, orientation N) and four along the south edge (``u_chan4`` to
+``u_chan7``, flipped, orientation FS), with the two rows of channel macros
+and the lane channel between them. The order macro, status table, release,
+read lanes, completion merge, flit registers, lclk reset synchronizers and
+rate-change controller are at the east end. The clock muxes, the pclk reset
+synchronizer and the APB's pclk registers are at the west end.
+
+.. list-table:: Pins of rpk_top by edge
+   :header-rows: 1
+   :widths: 10 44 10 36
+
+   * - edge
+     - pins
+     - layer
+     - placement
+   * - north
+     - ``ch0_*`` to ``ch3_*``
+     - M5
+     - each pin straight above the matching AXI pin of its partition
+   * - south
+     - ``ch4_*`` to ``ch7_*``
+     - M5
+     - each pin straight below the matching AXI pin of its partition
+   * - east
+     - ``ord_*``, ``flit_*``
+     - M4
+     - spread by the pin placer, at least 4 um from the corners
+   * - west
+     - ``lclk_f``, ``lclk_r``, ``mclk_f``, ``mclk_r``, ``scan_clk``
+     - M4
+     - fixed, in that order from south to north, 0.864 um apart and centred
+       on the die's half height (y = 124.362 to 127.818 um), level with the
+       lane channel and the clock muxes
+   * - west
+     - ``pclk``, ``lrst_n``, ``mrst_n``, ``prst_n``, ``rate_req``,
+       ``rate_sel``, ``rate_done``, ``rate_idle``, ``apb_*``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - M4
+     - spread by the pin placer, at least 4 um from the corners
+   * - top face
+     - ``VDD``, ``VSS``
+     - M7
+     - the M7 straps of the grid (see Power)
+
+The data pins have ``BUFx4`` port buffers, and the five clock pins at the
+lane's height ``BUFx6f`` port buffers.
+
+The partition's pins are on M3. In the partition's own orientation the AXI
+pins are on its north edge and everything else is on its south edge, facing
+the macro row. The flipped copies of the south row therefore have their AXI
+pins on the die's south side.
+
+.. list-table:: Pins of rpk_chan by edge, orientation N
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - edge
+     - span of the edge
+     - pins
+   * - north
+     - 10% to 90%
+     - ``axi_r*`` and ``axi_b*``
+   * - south
+     - 5% to 40%
+     - ``mem_wen[1:0]`` and ``mem_wdata[127:0]`` (macros 0 and 1)
+   * - south
+     - 42% to 58%
+     - ``mem_waddr``, ``sts_*``, ``cpl_*``, ``rate_hold``, ``rate_held``,
+       ``lclk``, ``mclk``, ``mrst_n``, ``scan_*``
+   * - south
+     - 60% to 95%
+     - ``mem_wen[3:2]`` and ``mem_wdata[255:128]`` (macros 2 and 3)
+
+Signals of the top route on M2 to M7, its clock nets on M4 to M7, and the
+partitions route on M2 to M5. The chip may route over the block only above
+M7. The outline and the pin positions are those of the LEF that
+``make handoff`` writes.
 
 Clocks
 ------
 
 The block takes the four PLL outputs and selects lclk and mclk inside with
-two glitch-free muxes that follow ``rate_sel``. Every PLL output must run in
-both functional modes, and the muxes need two edges of each input to settle
-after power-up.
+two glitch-free muxes, ``u_clkrst/u_lclk_mux`` and ``u_clkrst/u_mclk_mux``,
+that follow ``rate_sel``. A third leg of each mux, and the test mux
+``u_clkrst/u_pclk_mux`` on pclk, put ``scan_clk`` on the trees while
+``test_mode`` is high. Each tree starts at its mux's ``u_or/Y`` pin, where the
+SDC defines the generated clocks ``lclk``, ``mclk`` and ``pclk``.
 
-.. list-table::
+.. list-table:: Clock pins
    :header-rows: 1
 
    * - pin
@@ -28,212 +117,404 @@ after power-up.
      - link PLL
      - 1.000 ns, selected
      - 1.000 ns, idle
-     - unused
+     - running or low
    * - ``lclk_r``
      - link PLL
      - 2.000 ns, idle
      - 2.000 ns, selected
-     - unused
+     - running or low
    * - ``mclk_f``
      - memory PLL
      - 1.250 ns, selected
      - 1.250 ns, idle
-     - unused
+     - running or low
    * - ``mclk_r``
      - memory PLL
      - 1.667 ns, idle
      - 1.667 ns, selected
-     - unused
+     - running or low
    * - ``pclk``
      - APB
      - 10 ns
      - 10 ns
-     - replaced by ``scan_clk``
+     - running or low, replaced by ``scan_clk``
    * - ``scan_clk``
      - tester
-     - unused
-     - unused
+     - low
+     - low
      - 10 ns on all trees
 
-lclk, mclk and pclk are asynchronous to one another. Inside the block the
-trees are built for an insertion delay under 590 ps from the PLL pin through
-the mux to every sink, in func_f and in func_r, with skew under 100 ps per
-domain. The AXI ports are timed as synchronous to the controllers, and the
-order, flit and credit ports as synchronous to the link layer, so the trees
-of the controllers and the link layer must be balanced to the same insertion
-delay from the same PLL outputs.
+Every PLL output must run in both functional modes, since the idle leg of
+each mux must see its own clock to hand over. The muxes have no reset and
+need two edges of each input to settle after power-up. lclk, mclk and pclk
+are asynchronous to one another.
+
+The AXI ports are timed as synchronous to the controllers, and the order,
+flit and credit ports as synchronous to the link layer. The controllers and
+the link layer must therefore clock their port registers from the same PLL
+outputs, through muxes of their own, with the same insertion delay as the
+block's registers behind those ports. The specification limits that insertion
+to 590 ps from the PLL pin, through the mux, in func_f and in func_r. The
+trees are the same in both modes, and only the mux leg differs.
+
+.. list-table:: Insertion, slow corner unless stated
+   :header-rows: 1
+   :widths: 10 24 22 22 22
+
+   * - clock
+     - registers behind the ports
+     - tree aimed at (run top-cts-1, estimate)
+     - latest register of the domain, func_f / func_r (run top-signoff-2)
+     - the same at FF (run top-signoff-2)
+   * - mclk
+     - each partition's registers (``chN_*``)
+     - 528 ps (pin 343 ps plus the partition's 185 ps)
+     - 658.7 / 659.4 ps
+     - 478.3 / 478.8 ps
+   * - lclk
+     - the top's lclk registers at the east end (``ord_*``, ``flit_*``)
+     - 527 to 568 ps
+     - 643.9 / 643.4 ps
+     - 443.2 / 443.0 ps
+   * - pclk
+     - the APB registers (``apb_*``)
+     - about 529 ps (run top-route-2, tapped to the top's lclk registers)
+     - 597.8 / 597.8 ps
+     - 332.1 / 332.1 ps
+
+The port budgets below count from the mean arrival at the registers behind
+the ports, which the trees aim at the figures of the third column, so the
+other side's port registers belong at that insertion. The latest figures
+come from ``make check-insertion`` on the layout of run top-signoff-2 and
+include the partitions' registers. They miss the 590 ps limit on lclk and
+mclk, and the skew over one domain across the hierarchy is 107.5 ps on lclk
+and 122.1 ps on mclk against 100 ps, because the H-tree's nets in the east
+half of the lane channel were detoured (run top-route-2). Until that is
+closed, the other side must take the spread out of its share of the budgets.
+
+Port budgets
+------------
+
+The port constraints give the outside logic these shares of the running
+period. Each budget counts from the mean clock arrival at the registers behind
+its ports, so a port register on the other side that is clocked at that
+arrival has exactly its share. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output is loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 26 16 16
+
+   * - interface
+     - clock
+     - outside share
+     - counted from
+     - func_f (ps)
+     - func_r (ps)
+   * - AXI inputs of channel N
+     - mclk
+     - 40%
+     - the registers of ``u_chanN``
+     - max 694, min 110
+     - max 861, min 110
+   * - AXI outputs (``chN_rready``, ``chN_bready``)
+     - mclk
+     - 40%
+     - the registers of ``u_chanN``
+     - max 390, min -194
+     - max 557, min -194
+   * - ``ord_*`` in, ``ord_ready`` out
+     - lclk
+     - 50%
+     - mean arrival at the top's lclk registers
+     - 500, min 0
+     - 1000, min 0
+   * - ``flit_*`` out, ``flit_credit`` in
+     - lclk
+     - 45%
+     - mean arrival at the top's lclk registers
+     - 450, min 0
+     - 900, min 0
+   * - ``apb_*``
+     - pclk
+     - 40%
+     - mean arrival at the APB registers
+     - 4000, min 0
+     - 4000, min 0
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - scan_clk
+     - 40%, shift only (4000 ps)
+     - mean arrival at the lclk registers
+     - inputs held at 0, ``scan_out`` with the whole period inside
+     - inputs held at 0, ``scan_out`` with the whole period inside
+   * - resets, ``rate_req``, ``rate_sel``, ``rate_done``, ``rate_idle``
+     - none
+     - none
+     - not applicable
+     - max delay 1000, no hold
+     - max delay 1000, no hold
+
+The top has no mclk register of its own, since every AXI port ends in a
+partition. Each channel's AXI constraints therefore take the partition's
+``u_chanN/mclk`` pin as their reference pin and add the partition's own
+insertion (166 to 194 ps at SS, 110 to 124 ps at FF, run chan-route-2). Setup
+uses the longer figure and hold the shorter one, so that neither corner is
+timed optimistically. An input's maximum delay is therefore 40% of the period
+plus 194 ps and its minimum 110 ps, and an output's maximum is 40% of the
+period minus 110 ps and its minimum -194 ps.
+
+The order source sits across the die, hence its larger share. Note that a
+record that the block does not take is dropped, so ``ord_ready`` must reach
+the link layer's ``ord_valid`` logic within the cycle. The rate and reset pins
+land in synchronizers, so they carry only a maximum delay of the shortest
+running period, and ``rate_idle`` is synchronized by the link layer.
+
+The port-budget check of the sign-off tool reads the AXI delays as written and
+fails them, which stands in signoff/pending as a limit of the tool.
+
+Resets
+------
+
+The three reset pins are asynchronous and active low. Both levels synchronize
+them inside, for assertion and release, and the clocks that they clear must
+run while they are low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 18 18 18
+
+   * - pin
+     - clears
+     - shared with
+     - minimum low time, func_f and func_r
+     - minimum low time, ``test_mode`` high
+   * - ``lrst_n``
+     - the top's lclk logic
+     - the link layer
+     - 12 ns
+     - 30 ns
+   * - ``mrst_n``
+     - every partition, in mclk and lclk, and marks the lines still awaited
+       in the top as lost
+     - the channel controllers
+     - 12 ns
+     - 30 ns
+   * - ``prst_n``
+     - the APB logic
+     - none
+     - 50 ns
+     - 30 ns
+
+At power-up all three are asserted together. ``lrst_n`` and ``mrst_n`` are
+held low together for at least 20 ns after the four PLL clocks run, so that
+the muxes settle first, and ``prst_n`` for at least 50 ns after ``pclk`` runs.
+The status table is cleared only by the overlap of ``lrst_n`` and ``mrst_n``,
+so ``mrst_n`` must be part of the power-up reset.
+
+A reset of one domain alone leaves the others running. What the other side
+must do after each is given below, and the outcome at every port in the
+interface description, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - link layer
+     - channel controllers
+   * - ``lrst_n`` alone
+     - Wait for ``ord_ready``, which stays low until every read outstanding
+       at the reset has returned its data to the block, then return the
+       initial credits (at most 16) and resume records. Completions of writes
+       issued before the reset that wait in the partitions are sent after the
+       reset, and those already in the top are lost. No line of a record taken
+       before the reset is sent after it.
+     - Keep going. Return the data of every outstanding read as usual, since
+       the block drops it and only then frees the entry. Keep offered beats
+       and responses on the port while ``chN_rready`` and ``chN_bready`` are
+       low.
+   * - ``mrst_n`` alone
+     - Keep the credits and return only those of buffers that it frees. End
+       each write outstanding at the reset with an error, since the
+       controllers have forgotten it. Expect each outstanding read in its
+       order, either with its data or, if its line had not reached the top,
+       as a poisoned line of length 0 and code LOST. Send records again once
+       ``ord_ready`` rises.
+     - Reset together with the block, and drop every outstanding read and
+       write.
+   * - ``prst_n`` alone
+     - Nothing.
+     - Nothing.
 
 Rate change
 -----------
 
 The controllers and the link layer switch muxes of their own on the same
 PLLs, so a rate change is a handshake that stops all ports while any mux
-switches. The steps and their outcomes are in the interface description,
-section Rate change. What the block expects of the other side:
-
-* The link layer keeps ``rate_req`` steady from its change until it has
-  lowered ``rate_done`` again.
-* The link layer changes ``rate_sel`` only while ``rate_idle`` is high, and
-  drives the controllers' mux selects from the same decision.
-* The link layer raises ``rate_done`` only once its muxes and the
-  controllers' muxes all report the new rate, and lowers it after it sees
-  ``rate_idle`` low.
-* The controllers accept ``chN_rready`` and ``chN_bready`` low for the length
-  of the change and keep any offered beat or response on the port.
-* The link layer sends no record and no credit while ``ord_ready`` is low.
-
-``rate_req``, ``rate_sel`` and ``rate_done`` are synchronized inside the block,
-and ``rate_idle`` is synchronized by the link layer, so these pins carry only
-``set_max_delay`` constraints.
-
-Resets
-------
+switches. The link layer leads, and the block talks to its partitions over
+``rate_hold`` and ``rate_held``. Each pin is a level that its receiver
+synchronizes. The exact outcomes at the ports are in the interface
+description, section Rate change.
 
 .. list-table::
    :header-rows: 1
+   :widths: 6 40 38 16
 
-   * - pin
-     - domain
-     - shared with
-     - minimum low time
-   * - ``lrst_n``
-     - lclk
-     - the link layer
-     - 12 ns
-   * - ``mrst_n``
-     - mclk, and lclk in the partitions and the status table
-     - the channel controllers
-     - 12 ns
-   * - ``prst_n``
-     - pclk
-     - none
-     - 50 ns
+   * - step
+     - link layer and controllers
+     - block
+     - SDC in force
+   * - 1
+     - The link layer sets ``rate_req`` to the new rate and keeps it steady
+       until step 6 is done. It sends no record and no credit while
+       ``ord_ready`` is low.
+     -
+     - the old mode
+   * - 2
+     - The controllers keep any offered beat or response on the port while
+       ``chN_rready`` and ``chN_bready`` are low.
+     - The block lowers ``ord_ready``, releases no new word and raises
+       ``rate_hold``. Each partition lowers ``chN_rready`` and ``chN_bready``
+       from its next mclk edge and then raises ``rate_held``. Once all eight
+       answer and the last word has left, the block raises ``rate_idle``.
+     - the old mode
+   * - 3
+     - With its own side and the controllers quiet, the link layer sets
+       ``rate_sel`` to ``rate_req`` and drives the controllers' mux selects
+       from the same decision. Every mux switches.
+     - Both muxes switch.
+     - none, no port transfers
+   * - 4
+     - The link layer raises ``rate_done`` once its muxes and all the
+       controllers' muxes report the new rate.
+     -
+     - none, no port transfers
+   * - 5
+     -
+     - Once both of its muxes report ``rate_req`` and ``rate_done`` is high,
+       the block lowers ``rate_hold`` and ``rate_idle``. The partitions lower
+       ``rate_held`` and raise their readies, and ``ord_ready`` rises.
+     - the new mode
+   * - 6
+     - The link layer lowers ``rate_done`` after it sees ``rate_idle`` low.
+     - The block starts no new change until ``rate_done`` and every
+       ``rate_held`` are low.
+     - the new mode
 
-The pins are asynchronous and active low, and both levels synchronize them
-inside, for assertion and release. The clocks they clear must run while they
-are low. The minimum times hold in func_f and func_r. At power-up all three
-are asserted together, ``lrst_n`` and ``mrst_n`` for at least 20 ns after the
-four PLL clocks run, so that the muxes settle first. With ``test_mode`` high
-each reset needs 30 ns of ``scan_clk``.
-
-After each reset the link layer must do the following.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 88
-
-   * - reset
-     - link layer
-   * - ``lrst_n``
-     - Wait for ``ord_ready``, which stays low until the reads outstanding at
-       the reset have returned their data, then return the initial credits
-       (at most 16) and resume records. Accept completions of writes issued
-       before the reset, which the partitions keep and send afterwards.
-   * - ``mrst_n`` alone
-     - Keep its credits and return only those of buffers that it frees. End
-       each write outstanding at the reset with an error, since the
-       controllers have forgotten it. Expect each read outstanding at the
-       reset back as a poisoned line of length 0 and code LOST, in its
-       order. Send records again once ``ord_ready`` rises.
-   * - ``prst_n`` alone
-     - Nothing. Only APB state is cleared.
-
-Ports and budgets
------------------
-
-The port constraints give the outside logic these shares of the running
-period. The block is timed with each input driven by a
-``BUFx4_ASAP7_75t_R`` and each output loaded with 4 fF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - interface
-     - clock
-     - outside budget
-   * - AXI R and B, each channel
-     - mclk
-     - 40% in, 40% out
-   * - request order and ``ord_ready``
-     - lclk
-     - 50% in, 50% out
-   * - flit out and ``flit_credit``
-     - lclk
-     - 45%
-   * - APB
-     - pclk
-     - 40% in, 40% out
-   * - scan ports
-     - scan_clk
-     - 40%, shift only
-   * - resets, ``rate_*``, ``test_mode``
-     - asynchronous
-     - ``set_max_delay`` only
-
-The order source sits across the die, hence its larger share. Note that a
-record that the block does not take is dropped, so ``ord_ready`` must reach
-the link layer's ``ord_valid`` logic within the cycle.
-
-Floorplan
----------
-
-The outline is a rectangle. Four partitions sit along the north edge
-(``u_chan0`` to ``u_chan3`` from west to east, orientation N) and four along
-the south edge (``u_chan4`` to ``u_chan7``, orientation FS), with the two
-macro rows between them. The release logic, the order macro and the flit
-registers are at the east end, and the clock muxes, reset synchronizers and
-APB at the west end. The outline size and the pin positions are those of the
-LEF that ``make handoff`` writes.
-
-.. list-table:: Pins by edge
-   :header-rows: 1
-
-   * - edge
-     - pins
-   * - north
-     - ``ch0_*`` to ``ch3_*``, each above its partition
-   * - south
-     - ``ch4_*`` to ``ch7_*``, each below its partition
-   * - east
-     - ``ord_*``, ``flit_*``
-   * - west
-     - ``apb_*``, ``lclk_f``, ``lclk_r``, ``mclk_f``, ``mclk_r``, ``pclk``,
-       ``scan_clk``, ``lrst_n``, ``mrst_n``, ``prst_n``, ``rate_*``,
-       ``test_mode``, ``scan_*``
-
-The block routes on M1 to M7 and its partitions on M2 to M5. The chip may
-route over the block only above M7.
-
-Power
------
-
-The supplies are ``VDD`` and ``VSS``. The block is timed at 0.63 V and 100 C
-at the slow corner, and for hold also at the fast corner. The block's grid
-runs up to M7, with M7 straps every 5.4 um, where the chip's M8 straps must
-cross its M7 straps at a pitch of 43.2 um or less, since the block's IR drop
-was computed with those crossings as its feed points.
-The static IR-drop limit is 3% per rail from the block's supply pins to any
-cell, shared as 2% in the top and 1% in each partition. Each macro is counted
-at 1.2 mW in the specification. The sign-off's count adds those 1.2 mW to
-the register file's own Liberty power (about 5.0 mW), so it reads the top's
-drop at about five times the macros' specified current.
+The link layer changes ``rate_sel`` only while ``rate_idle`` is high, and the
+pin must then stay steady for at least 20 ns. func_f.sdc applies while
+``rate_sel`` is 0 and func_r.sdc while it is 1. Both constrain the muxes' leg
+synchronizers (legs.sdc), so the switch itself needs no mode of its own.
+Credits are kept through a change.
 
 Scan
 ----
 
-``test_mode`` high puts ``scan_clk`` on all trees, pclk's included, and must
-stay low in the functional modes together with ``scan_en``. The block has 16
-chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted at 100 MHz with
-``scan_en`` high, and each partition has two. The longest chain holds 4,893
-flops. The chains are inserted by the flow, so the functional RTL drives
-``scan_out`` low. The macros and the eight synchronizer flops of the clock
-mux legs, which run on the PLL clocks, are not on any chain.
+``test_mode`` is static. It is high for shift and low in the functional
+modes, where ``scan_en`` and ``scan_in`` are low too and ``scan_clk`` is held
+low. With ``test_mode`` high, ``scan_clk`` drives the lclk, mclk and pclk
+trees. The PLL pins and ``pclk`` must then keep running or stay low. Each
+leg's clock gate latches its enable only while its own clock is low, so a pin
+held high when ``test_mode`` rises keeps its leg on and holds that tree high.
+For the same reason ``scan_clk`` is low whenever ``test_mode`` changes.
+
+The block has 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, shifted at
+100 MHz with ``scan_en`` high. Each partition has two chains, 52 flops on
+lclk and 4,893 on mclk, and the top's 4,227 lclk flops are cut into seven
+runs of 603 or 604 (run top-place-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - chains
+     - content
+     - flops
+   * - 0 to 7
+     - the mclk chain of ``u_chan0`` to ``u_chan7``
+     - 4,893 each
+   * - 8 to 13
+     - the lclk chain of ``u_chan0`` to ``u_chan5``, then a run of the top's
+       lclk flops
+     - 655 or 656
+   * - 14
+     - the lclk chains of ``u_chan6`` and ``u_chan7``, then the last run
+     - 707 or 708
+   * - 15
+     - the top's pclk flops (APB)
+     - 51
+
+A full load therefore takes 4,893 shift cycles. The macros and the eight
+synchronizer flops of the mux legs, which run on the PLL clocks, are on no
+chain. The shift constraints leave ``scan_en`` free, so they time capture
+cycles at 100 MHz as well. In the layout of run top-signoff-2, chains 8 to 14
+end at the partitions, because each ``scan_out`` still has a second driver
+from its old port buffer (signoff/pending). The stitcher is fixed and the
+layout not yet rebuilt.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``. The block is timed at 0.63 V and 100 C at
+the slow corner, and for hold also at the fast corner. Its supply pins are
+the M7 straps of its grid, a VDD and a VSS strap 0.544 um wide every 5.4 um
+across the whole width (VDD at x = 6.936 + 5.4k um, VSS 0.672 um west of each).
+The chip feeds the block with M8 straps that cross those M7 straps at a pitch
+of 43.2 um or less, at y = 22.671 + 43.2k um (k = 0 to 5), with vias to
+every M7 strap of their net. The block's IR drop is computed with those
+crossings (426 a rail) as ideal sources, so the drop above M7 belongs to the
+chip. Each partition is fed over its own M5 straps from the top's M6 straps.
+
+The specification's static IR-drop limit is 3% per rail from the block's
+supply pins to any cell. Since the drops of the two levels add, it is shared
+as 0.6% in the partition and 2.4% in the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 52 24
+
+   * - level
+     - share
+     - worst drop
+     - run
+   * - ``rpk_chan``
+     - 0.6%
+     - 0.25% on VDD, 0.23% on VSS
+     - chan-signoff-2, ``make check-ir``
+   * - ``rpk_top``
+     - 2.4%
+     - 2.75% on VDD at ``u_mem_ch6_2``, 7.36% on VSS at a cell at x 295.5 um,
+       y 167.9 um (miss)
+     - top-signoff-2
+   * - both
+     - 3%
+     - 3.0% on VDD (at the limit), 7.6% on VSS, the sum of the two levels'
+       worst figures
+     - chan-signoff-2, top-signoff-2
+
+Run top-signoff-2 judged the top against its earlier share of 2%. Against
+2.4% it still misses on both rails, and the VSS spot, at a repair buffer by
+the north partitions, is not yet traced.
+
+Power is computed on the testbench's sustained workload, in func_f at the
+typical corner. The partition draws 4.69 mW (run chan-signoff-2). The top
+draws 262.5 mW (run top-signoff-1), of which 242 mW is in its macros and
+partitions, and 262.6 mW in run top-signoff-2. Each of the 33 register files
+is counted at its Liberty power at the workload (about 5.0 mW) plus 1.2 mW,
+about 6.2 mW and 204.6 mW for all 33, as the locked limits set it. The IR
+target is judged at that figure.
+
+As a trial, the top's present grid (M6 every 10.8 um, M7 every 5.4 um) was
+solved on the placed top of run top-signoff-1 with 1.2 mW a macro in place of
+the Liberty power plus 1.2 mW. It read 1.23% on VDD (run top-grid-1). The
+trial is not a sign-off figure.
 
 Hand-off views
 --------------
 
-``make handoff`` builds these views under ``build/`` from the final routed
-database.
+``make handoff`` builds these views of both levels from the final routed
+databases, under ``build/handoff/rpk_top`` and ``build/handoff/rpk_chan``,
+with a SHA256SUMS file.
 
 .. list-table::
    :header-rows: 1
@@ -241,17 +522,18 @@ database.
    * - view
      - content
    * - GDS
-     - layout of ``rpk_top`` with its partitions
+     - layout of the level, ``rpk_top`` with its partitions
    * - LEF
      - abstract with outline, pins, obstructions and ``VDD`` and ``VSS``
    * - Liberty
-     - timing model of ``rpk_top``
+     - timing model of the level at SS, TT and FF
    * - netlist
-     - Verilog gate netlist of ``rpk_top`` and ``rpk_chan``, scan included
+     - Verilog gate netlist of the level, scan included
    * - SPEF
-     - extracted parasitics of both levels
+     - extracted parasitics of the level
    * - SDC
-     - constraints for ``func_f``, ``func_r`` and ``shift``
+     - the level's constraints for ``func_f``, ``func_r`` and ``shift``, with
+       the shared files of the same folder
 
 Known limits
 ------------
@@ -259,6 +541,7 @@ Known limits
 The kit's Liberty of ``fakeregfile_64x64`` is typical only (0.7 V, 25 C),
 and the block is timed with it at all corners under a 10% derate. Each path
 that starts or ends at a macro, and each figure that the Liberty view gives
-for such a path, is therefore an estimate. The kit has no layout of the macro,
-so the GDS holds each of the 33 macros as an empty cell of that name, which
-the chip must fill before its DRC and LVS.
+for such a path, is therefore an estimate, and so are the power and IR-drop
+figures above. The kit has no layout of the macro, so the GDS holds each of
+the 33 macros as an empty cell of that name, which the chip must fill before
+its DRC and LVS.

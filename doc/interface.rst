@@ -20,7 +20,8 @@ muxes, which pass ``lclk_f`` or ``lclk_r`` (``mclk_f`` or ``mclk_r``) as
 ``rate_sel`` selects. The link layer and the controllers clock their side of
 these ports from muxes of their own on the same PLL outputs. Bit fields of the
 two-lane ports are indexed by lane or slot i, so ``ord_tag[8i+7:8i]`` is the
-tag of lane i.
+tag of lane i. Where a rule counts edges, edge k is the k-th rising edge of
+the named clock after the edge or event that the rule names.
 
 Ports of rpk_top
 ----------------
@@ -175,7 +176,8 @@ line.
 A write response is taken at an mclk edge at which ``chN_bvalid`` and
 ``chN_bready`` are high. ``chN_bready`` is low while the partition is in reset
 or held, and while its completion FIFO is full. Responses of one channel leave
-in the order in which they were taken.
+in the order in which they were taken. Beats and write responses of one
+channel are taken independently, in the same cycle or apart.
 
 Order records
 ^^^^^^^^^^^^^
@@ -223,14 +225,18 @@ is high, and each record for one cycle only. When both lanes are valid, lane 0
 is the older record. Either lane may be valid alone (``ord_valid`` of 2'b01 or
 2'b10).
 
-``ord_ready`` comes from a flop. It is high when the top's lclk logic and its
-lclk copy of ``mrst_n`` are out of reset, no entry is stale, no rate change
-holds and the order queue can take two records. It can therefore fall for a
-few cycles in normal traffic.
+``ord_ready`` is formed from flops only (a registered ready and the two
+synchronized resets), so no input reaches it within the cycle. It is high
+when the top's lclk logic has been out of reset for two edges and its lclk
+copy of ``mrst_n`` for three, no entry is stale, no rate change holds and the
+order queue can take two records. It can therefore fall for a few cycles in
+normal traffic.
 
 A taken record sets the expected bit of table entry ``chan*32 + entry`` and
 joins the order queue. Lines leave in the order in which their records were
-taken. A record that is dropped (see Concurrent requests) leaves no line.
+taken. A record that is dropped (see Concurrent requests) leaves no line. The
+tag is not checked and is returned with the line as it came. Since each
+record that is kept holds its own entry, at most 256 records are in the queue.
 
 Flit output and credits
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -307,8 +313,7 @@ Flit output and credits
 
 Each lclk cycle with ``flit_valid`` high carries one word, and there is no
 ready. The other flit outputs have no meaning while ``flit_valid`` is low,
-except that ``flit_line_valid`` and ``flit_cpl_valid`` are then low. A word
-holds at least one line or one completion.
+except that ``flit_line_valid`` and ``flit_cpl_valid`` are then low.
 
 APB
 ^^^
@@ -426,12 +431,17 @@ lengths. The following rules hold for each word with ``flit_valid`` high.
        with line 0 and is the later line in record order.
    * - length
      - L0 + L1 is at most 4
+   * - channels
+     - two lines of one channel share a word only when at least one of them
+       has length 0
    * - unused slots
      - slots from L0+L1 up are zero
    * - absent line or completion
      - its tag, length, code, poison, channel, ID and response fields are zero
    * - completion count
      - ``flit_cpl_valid`` is 2'b00, 2'b01 or 2'b11. Completion 0 is the older.
+   * - content
+     - at least one line or one completion
    * - order of lines
      - lines appear in the order of their records, over words and within a
        word
@@ -439,38 +449,49 @@ lengths. The following rules hold for each word with ``flit_valid`` high.
      - the completions of one channel appear in the order in which its B port
        took them. Completions of different channels are merged by round robin,
        and their order among channels is free.
+   * - lines against completions
+     - free. A completion never waits for a line, nor a line for a completion.
    * - poisoned line
      - code RAW, length 4, poison high, the data as received
    * - lost line
      - code LOST (0xE), length 0, poison high, no slot, the tag of its record
 
+Which lines share a word, and in which word a completion rides, is chosen by
+the block within these rules, so a check of the output compares order,
+fields and data and not the grouping. The grouping does set the throughput
+and the latency given in the specification, section Latency and throughput.
+
 ``flit_cpl_chan`` is the channel N whose ``chN_b*`` ports took the response,
-and ``flit_cpl_id`` and ``flit_cpl_resp`` are its BID and BRESP. A word that
-holds only completions is sent when no line is released in that cycle and a
-credit is free.
+and ``flit_cpl_id`` and ``flit_cpl_resp`` are its BID and BRESP. Each word
+that is released takes up to two completions, oldest first, and a word that
+holds only completions is released when no line is released in that cycle
+and a credit is free.
 
 Credits
 -------
 
 The credit counter is 0 after the top's lclk reset and counts up to 16. Each
-word that the block releases takes one credit, and each lclk edge at which
-``flit_credit`` is high returns one. No word is released while the counter is
-0, so the number of words sent does not exceed the credits returned since the
-lclk reset. The link layer returns its initial credits (at most 16) after
-``ord_ready`` first rises following ``lrst_n``, and returns credits only in
-cycles in which ``ord_ready`` is high. A credit is counted whenever the top's
-lclk logic is out of reset, whatever the state of ``ord_ready``, and is
-ignored while that logic is in reset.
+word takes one credit when it is released, four lclk edges before the edge at
+which ``flit_valid`` rises with it, because the read pipeline cannot stall.
+Each lclk edge at which ``flit_credit`` is high returns one credit. No word is
+released while the counter is 0, so the number of words sent never exceeds
+the credits returned since the lclk reset.
 
-The counter changes when a word is released, four lclk cycles before the word
-leaves, so ``STATE`` can show fewer credits than the link layer has returned
-minus the words that it has received.
+A credit is counted at every edge at which the top's lclk logic is out of
+reset, whatever the state of ``ord_ready``, and is ignored while that logic
+is in reset. The link layer returns its initial credits (at most 16) after
+``ord_ready`` first rises following ``lrst_n``, and returns credits only in
+cycles in which ``ord_ready`` is high, which keeps them out of every rate
+change. ``STATE`` shows the counter, which leads the port by the four edges
+between release and output.
 
 Rate change
 -----------
 
 The current rate is the one that the block's lclk mux reports. A rate change
-is a handshake in which the link layer leads.
+is a handshake in which the link layer leads. ``rate_req`` and ``rate_done``
+are synchronized into lclk, ``rate_sel`` into the clock of each mux leg, and
+the link layer synchronizes ``rate_idle``.
 
 .. list-table::
    :header-rows: 1
@@ -482,10 +503,11 @@ is a handshake in which the link layer leads.
      - The link layer sets ``rate_req`` to the new rate. It keeps ``rate_req``
        steady until step 6 is done.
    * - 2
-     - The block lowers ``ord_ready`` and releases no new word. Each partition
-       holds ``chN_rready`` and ``chN_bready`` low. Once all partitions have
-       stopped and the last released word has left, the block raises
-       ``rate_idle``.
+     - The block lowers ``ord_ready`` one lclk edge after it sees the request,
+       releases no new word and raises ``rate_hold`` to the partitions. Each
+       partition holds ``chN_rready`` and ``chN_bready`` low and answers with
+       ``rate_held``. Once all eight have answered and the last released word
+       has left (``flit_valid`` low), the block raises ``rate_idle``.
    * - 3
      - The link layer, with its own side and the controllers quiet, sets
        ``rate_sel`` to ``rate_req``, and all muxes switch.
@@ -494,33 +516,39 @@ is a handshake in which the link layer leads.
        all controllers report the new rate.
    * - 5
      - Once both of its muxes report ``rate_req`` and ``rate_done`` is high,
-       the block lowers ``rate_idle`` and resumes. ``ord_ready``,
-       ``chN_rready`` and ``chN_bready`` may rise from then on.
+       the block lowers ``rate_idle`` and ``rate_hold`` at one edge.
+       ``ord_ready``, ``chN_rready`` and ``chN_bready`` may rise from then on.
    * - 6
      - The link layer lowers ``rate_done`` after it sees ``rate_idle`` low.
-       The block starts no new rate change until ``rate_done`` is low.
+       The block starts no new rate change until ``rate_done`` and every
+       ``rate_held`` are low.
 
-The link layer may change ``rate_sel`` only while ``rate_idle`` is high. While
-``rate_idle`` is high, ``flit_valid``, ``ord_ready``, ``chN_rready`` and
-``chN_bready`` are low. Credits are kept through a rate change, and since
-``ord_ready`` is low from step 2 to step 5, the link layer returns none in
-that time. Offered beats, write responses and credits may wait throughout, so
-the change can be made under sustained traffic.
+The link layer may change ``rate_sel`` only while ``rate_idle`` is high, and
+``rate_sel`` must then stay steady for at least 20 ns. While ``rate_idle`` is
+high, ``flit_valid``, ``ord_ready``, ``chN_rready`` and ``chN_bready`` are
+low. Credits are kept through a rate change. Offered beats, write responses
+and records may wait throughout, so the change can be made under sustained
+traffic. Statuses and completions that are already inside the block go on
+moving to the top at lclk, and no line or completion is lost, duplicated or
+reordered by a change.
 
-The block compares its muxes with the value of ``rate_req`` at the time, so a
-request that is taken back before ``rate_sel`` changes ends at step 5 once
-``rate_done`` is high. A block that leaves reset with ``rate_req`` different
-from the rate that its lclk mux reports starts a rate change at step 2.
+A ``rate_req`` that changes during steps 2 to 6 is not allowed. If it changes
+anyway, the block follows its current value, since it compares its muxes with
+``rate_req`` as it stands. A request that is taken back before ``rate_sel``
+changes then ends at step 5 once ``rate_done`` is high. A ``rate_done`` that is
+high while no change is under way starts nothing, and the block takes no
+request until it is low.
 
 Resets
 ------
 
 The three resets are asynchronous and active low. Each is synchronized in a
 two-stage synchronizer in each clock that it clears, for assertion and
-release alike. An output register that the reset clears therefore takes its
-reset value at the third or fourth edge of its clock after the pin falls, and
-leaves it no earlier than the third edge after the pin rises. The pins must
-stay low for at least these times.
+release alike. A port that the reset clears therefore takes its reset value
+no later than the fourth edge of its clock after the pin falls
+(``ord_ready`` already at the second or third), and leaves it no earlier than
+the third edge after the pin rises. The pins must stay low for at least
+these times.
 
 .. list-table::
    :header-rows: 1
@@ -562,9 +590,11 @@ What each reset does alone at the ports
        assembly and the contents of both FIFOs of all partitions are dropped.
      - unchanged
    * - ``ord_ready``
-     - low until the lclk reset releases and no entry is stale
-     - low from the assertion of the top's lclk copy of ``mrst_n`` until it
-       releases
+     - low until the lclk reset releases and no entry is stale, and, when
+       the muxes do not report ``rate_req`` at the release, until the rate
+       change that follows ends
+     - low from the assertion of the top's lclk copy of ``mrst_n`` until three
+       edges after it releases
      - unchanged
    * - order queue and lines
      - the queue is emptied and no line of it is sent. Entries whose status had
@@ -581,7 +611,7 @@ What each reset does alone at the ports
    * - completions
      - those in the partitions' FIFOs are kept and sent after the reset. Those
        already in the top are dropped.
-     - those in the partitions' FIFOs are dropped
+     - those in the partitions' FIFOs are dropped, those in the top are sent
      - unchanged
    * - ``ERROR`` and counters
      - cleared
@@ -592,10 +622,14 @@ What each reset does alone at the ports
      - unchanged
      - unchanged
    * - APB
-     - a read or a write of ``ERROR`` waits until the lclk reset releases
+     - ``ID`` and refused accesses end as usual. An access that needs lclk
+       waits until the lclk reset releases and ends within 8 pclk cycles
+       after ``lrst_n`` rises.
      - unchanged
-     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` low, any transfer
-       abandoned
+     - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` low. A transfer in
+       progress gets no answer. If the master keeps it on the bus, it is taken
+       again from its access phase once ``prst_n`` releases and ends
+       normally.
 
 A record taken after ``mrst_n`` falls and before ``ord_ready`` falls leaves as
 a lost line. After ``lrst_n`` an entry stays stale until a status for it
@@ -626,19 +660,24 @@ and ``mrst_n`` low for at least 20 ns after the four PLL clocks run, and
 ``prst_n`` for 50 ns after ``pclk`` runs. The status table is cleared only by
 this overlap, so ``mrst_n`` must be part of the power-up reset.
 
-Reset during a rate change
-^^^^^^^^^^^^^^^^^^^^^^^^^^
+Resets and the rate handshake
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The muxes follow ``rate_sel`` whatever the resets do. While the top's lclk
 reset is asserted, ``rate_idle`` is low and ``rate_hold`` is high, so the
 partitions hold their AXI ports through an ``lrst_n`` whether or not a rate
-change was under way. After the release the block resumes if both muxes
-report ``rate_req``, and otherwise starts again at step 2. In either case it
+change was under way. The synchronizers of ``rate_req`` and ``rate_done`` are
+not reset, so ``rate_req`` may change while ``lrst_n`` is low, and the block
+acts on the value that it sees when its lclk reset releases. If both muxes
+then report ``rate_req``, it resumes at step 5 (without waiting for
+``rate_done``), and otherwise it starts a change at step 2. In either case it
 starts no new rate change until ``rate_done`` is low. The link layer, which
-shares ``lrst_n``, keeps ``rate_sel`` steady while ``lrst_n`` is low. With
-``mrst_n`` alone the handshake goes on. A partition in reset has its AXI ports
-low anyway, and ``rate_idle`` rises at step 2 only after all partitions have
-left reset and stopped.
+shares ``lrst_n``, keeps ``rate_sel`` steady while ``lrst_n`` is low.
+
+With ``mrst_n`` alone the handshake goes on. A partition in reset has its AXI
+ports low anyway and its ``rate_held`` low, so ``rate_idle`` rises at step 2
+only after all partitions have left reset and stopped. ``prst_n`` has no part
+in the handshake.
 
 Registers
 ---------
@@ -647,13 +686,14 @@ Registers are 32 bits wide at word addresses. Error flags and counters are
 kept at lclk. Each read of a register other than ``ID``, and each write of
 ``ERROR``, raises a request to lclk. lclk takes a snapshot of the register at
 one edge (or applies the clear) and answers, and ``apb_pready`` stays low
-until the answer arrives. This takes at most 8 pclk cycles in the access phase
-in the functional modes while the top's lclk logic runs out of reset. With
-test_mode high, pclk and lclk are both scan_clk and it takes at most 12. A read of ``ID`` ends in the
-first access cycle. Any other address, including one with ``apb_paddr[1:0]``
-not zero, and a write to any register but ``ERROR``, end in the first access
-cycle with ``apb_pslverr`` high, have no effect, and return ``apb_prdata`` of
-0. Bits not listed read as 0.
+until the answer arrives. In the functional modes this takes at most 8 pclk
+cycles in the access phase while the top's lclk logic runs out of reset, a
+rate change included, since the lclk mux output stops for a few ns only. With
+``test_mode`` high, pclk and lclk are both ``scan_clk`` and it takes at most
+12. A read of ``ID`` ends in the first access cycle. Any other address,
+including one with ``apb_paddr[1:0]`` not zero, and a write to any register
+but ``ERROR``, end in the first access cycle with ``apb_pslverr`` high, have
+no effect, and return ``apb_prdata`` of 0. Bits not listed read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -678,22 +718,26 @@ cycle with ``apb_pslverr`` high, have no effect, and return ``apb_prdata`` of
    * - 0x010
      - ``LINES``
      - RO
-     - lines sent in flit words, lost lines included
+     - lines released, lost lines included
    * - 0x014
      - ``POISONED``
      - RO
-     - poisoned lines sent, lost lines included
+     - poisoned lines released, lost lines included
    * - 0x018
      - ``ORPHANS``
      - RO
-     - statuses dropped, for stale entries included
+     - statuses dropped, those for stale entries included
    * - 0x01C
      - ``COMPLETIONS``
      - RO
-     - completions sent in flit words
+     - completions released
 
 The four counters are 32 bits, count up by the number of items in each word
-or dropped status, and wrap.
+or dropped status, and wrap. ``LINES`` and ``POISONED`` count a line two lclk
+edges after its release, which is two edges before ``flit_valid`` rises with
+it, and ``COMPLETIONS`` counts a completion three edges before its word
+leaves. A read can therefore include up to the last two words' lines and the
+last three words' completions before they appear at the port.
 
 .. list-table:: STATE
    :header-rows: 1
@@ -730,13 +774,16 @@ or dropped status, and wrap.
      - reads 0
    * - 1
      - ``dup_record``
-     - a record names an entry that is already expected
+     - a record names an entry that is in use (expected, valid or lost), or
+       lane 1 names the entry of lane 0 in the same cycle
    * - 2
      - ``orphan``
-     - a status arrives for an entry that is not expected or already valid
+     - a status arrives for an entry that is not waiting for one (not
+       expected, already valid, or lost) and is not stale
    * - 3
      - ``credit_overflow``
-     - a credit is returned while the counter is at 16
+     - a credit is returned while the counter is at 16 and no word is
+       released at that edge
 
 Writing 1 to a bit of ``ERROR`` clears it, and writing 0 leaves it. The flags
 and counters are cleared by ``lrst_n``.
@@ -744,26 +791,62 @@ and counters are cleared by ``lrst_n``.
 Concurrent requests
 -------------------
 
-.. list-table::
+The tables give the outcome wherever two requests can meet on one entry,
+word, counter or handshake. Edge F is the lclk edge at which ``flit_valid``
+rises with the line in question.
+
+.. list-table:: Records and entries
    :header-rows: 1
    :widths: 36 64
 
    * - case
      - outcome
-   * - two records for one entry, in one cycle or apart
-     - the older is taken and the later is dropped with ``dup_record``. A
-       record for a valid or lost entry that has not left yet counts as a
-       duplicate.
-   * - a record and the status of its entry in one cycle
-     - the record is taken first, so the line is valid
-   * - a record for an entry in the cycle in which that entry's line is
-       released
-     - the entry is still expected in that cycle, so the record is dropped
-       with ``dup_record``
-   * - a status for an entry with no record
-     - dropped, counted in ``ORPHANS``, sets ``orphan``. A record for the
-       entry that follows waits for a status that will not come, and the
-       order stops at it until ``mrst_n`` marks it lost.
+   * - two records for one entry in one cycle
+     - lane 0 is taken, lane 1 is dropped and sets ``dup_record``
+   * - a record for an entry that is in use (expected, valid or lost, and its
+       line not yet released)
+     - dropped with ``dup_record``. The read that the link layer issues for
+       it still writes the entry's words in the channel's macros and sends a
+       status, so the two reads then share the entry. One status is taken as
+       the line and the other is dropped as an orphan, and the line's data is
+       undefined. A link layer that reuses an entry only after its line has
+       left never meets this case.
+   * - a record for an entry around its release
+     - the entry is in use up to edge F-4 and free from edge F-3. A record
+       for it taken at edge F-3 or later is a new record, and one taken
+       earlier is dropped as a duplicate.
+   * - an entry reused while its line is still being read
+     - the line's granules are read from the macros at edges F-3 and F-2. A
+       record for the entry taken from edge F-3 on is kept, but its read's
+       data reaches the macros only several mclk cycles after its first beat,
+       which the controller sends after the record. The line leaves with its
+       own data.
+   * - a record and the status of its entry taken at the same lclk edge
+     - the record counts first, so the line is valid
+   * - a status taken before the record of its entry
+     - dropped, counted in ``ORPHANS``, sets ``orphan``. The record, taken
+       later, waits for a status that will not come, and the order stops at
+       it until ``mrst_n`` marks it lost. The link layer must therefore have
+       the record taken before it issues the read.
+   * - a record offered while ``ord_ready`` is low
+     - not taken. The link layer keeps offering it.
+   * - ``ord_valid`` of 2'b10
+     - one record, on lane 1
+   * - records that fall into two words of the order macro
+     - taken as any others, in order. The later one waits in the staging
+       FIFO, which can lower ``ord_ready`` for a few cycles.
+   * - one tag on several records, or one RID on several channels
+     - tags are not checked, and each record's line leaves with its own tag.
+       The same RID on two channels names two entries.
+
+.. list-table:: Statuses
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
+   * - statuses of several partitions at one edge
+     - all are taken, and the lines leave in record order
    * - a second status for one entry
      - dropped, counted and flagged as an orphan while the entry is valid or
        free. If a new record for the entry has been taken in between, the
@@ -772,34 +855,102 @@ Concurrent requests
      - dropped, counted in ``ORPHANS``, the entry is freed, no flag
    * - a status for a lost entry, or for a free entry while the top's lclk
        copy of ``mrst_n`` is asserted
-     - dropped and counted in ``ORPHANS``, without the flag, since such a
-       status can legally pop around an ``mrst_n``. A lost entry still
-       leaves as a lost line.
-   * - a record offered while ``ord_ready`` is low
-     - not taken. The link layer keeps offering it.
-   * - ``ord_valid`` of 2'b10
-     - one record, on lane 1
-   * - records that fall into two words of the order macro
-     - taken as any others, in order. The later one waits in the staging
-       FIFO, which can lower ``ord_ready`` for a few cycles.
+     - dropped, counted in ``ORPHANS`` and sets ``orphan``. A lost entry still
+       leaves as a lost line. Such a status can follow an ``mrst_n`` when a
+       partition's copy of the reset asserts one lclk edge after the top's.
+   * - a status and the lost mark of ``mrst_n`` at the same edge
+     - the status counts first, and the line leaves with its data
+   * - a record taken after ``mrst_n`` falls and before ``ord_ready`` falls
+     - its entry is marked lost, and it leaves as a lost line
+
+.. list-table:: Lines and completions
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
+   * - two ready lines of one channel at the head of the order
+     - they share a word only if at least one has length 0. Otherwise the
+       second leaves in a later word.
+   * - a line on the channel of the previous word's line longer than 2
+       granules
+     - it waits one cycle for that line's second read, which gives the
+       release latency of 6 lclk cycles
+   * - a completion and a read of the same ID (a BID equal to a RID, or two
+       equal BIDs)
+     - no interaction. BIDs are compared with nothing, lines and completions
+       are ordered independently, and two responses with one BID on a channel
+       leave in the order in which its B port took them.
+   * - a read beat and a write response of one channel in one cycle
+     - both are taken, each on its own ready
+   * - completions waiting in several partitions
+     - taken by round robin from the partition after the last one served. The
+       order among channels is free.
+
+.. list-table:: Credits
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
    * - credits at 0
      - no word, with lines or completions only, is released until a credit
        returns
    * - a credit returned at 16
      - dropped, sets ``credit_overflow``, the counter stays at 16. If a word
-       is released in the same cycle, the credit is counted and no flag is set.
-   * - a credit returned in the cycle in which a word is released
+       is released at the same edge, the credit is counted and no flag is set.
+   * - a credit returned at the edge at which a word is released
      - the counter is unchanged
-   * - an APB read of a counter as it changes
+   * - a credit returned in a cycle in which a word is sent (``flit_valid``
+       high)
+     - counted like any other, since the word took its credit at its release
+       four edges earlier
+   * - a credit returned while ``ord_ready`` is low, outside the lclk reset
+     - counted. The rule under Credits keeps the link layer from doing this.
+   * - a credit returned while the top's lclk reset is asserted
+     - ignored
+
+.. list-table:: APB
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
+   * - a read of a counter as it changes
      - the value at one lclk edge during the transfer, not a mix of two
        values. All fields of one ``STATE`` read come from the same edge.
-   * - an APB write of ``ERROR`` in the cycle in which a flag sets
+   * - a write of ``ERROR`` at the edge at which a flag sets
      - the flag stays set
+   * - an access while ``prst_n`` is asserted
+     - as given under Resets, no answer until the release
+   * - an access that needs lclk across an ``lrst_n``
+     - ends within 8 pclk cycles after ``lrst_n`` rises. A read returns the
+       value at one lclk edge, before the reset or after it, and a write of
+       ``ERROR`` clears at one edge, before the reset or after it.
+   * - an access during ``mrst_n`` alone
+     - unaffected
+   * - an access during a rate change
+     - ends within the bound given under Registers
+
+.. list-table:: Rate change and resets
+   :header-rows: 1
+   :widths: 36 64
+
+   * - case
+     - outcome
    * - ``rate_req`` changing during a rate change
      - not allowed. The block follows the current value, as given under Rate
        change.
+   * - ``rate_req`` changing while ``lrst_n`` is low
+     - the block acts on the value that it sees when its lclk reset releases,
+       as given under Resets and the rate handshake
+   * - ``rate_req`` changing during ``mrst_n`` alone
+     - the change goes on, and ``rate_idle`` rises only after all partitions
+       have left reset and stopped
+   * - ``rate_done`` high while no change is under way
+     - no change starts until it is low
    * - a reset during a rate change
-     - as given under Reset during a rate change
+     - as given under Resets and the rate handshake
 
 Order record layout
 -------------------
@@ -947,9 +1098,10 @@ A line of length L writes half 0 if L is at least 1 and half 1 if L is at least
 3, half 0 first, one half per mclk cycle. In each write only the macros of
 granules below L are enabled, so ``mem_wen`` is 4'b0011 for the last half of
 an odd length and 4'b1111 otherwise. ``mem_waddr`` and ``mem_wdata`` have no
-meaning while ``mem_wen`` is 0. The status is pushed into the status FIFO in
-the mclk cycle after the last write, or at once for a line of length 0, so a
-status cannot overtake its data.
+meaning while ``mem_wen`` is 0. The status is written into the status FIFO at
+the mclk edge after the last macro write, so a status cannot overtake its
+data. A line of length 0 writes no macro and is pushed with the same timing
+as a line of length 1 or 2.
 
 ``sts_*`` and ``cpl_*`` hold the head word of their FIFO. A word is taken at an
 lclk edge at which its valid and ready are high, and valid stays high with the

@@ -779,7 +779,8 @@ last three words' completions before they appear at the port.
    * - 2
      - ``orphan``
      - a status arrives for an entry that is not waiting for one (not
-       expected, already valid, or lost) and is not stale
+       expected or already valid), unless the entry is stale or lost, or is
+       free while the top's lclk copy of ``mrst_n`` is asserted
    * - 3
      - ``credit_overflow``
      - a credit is returned while the counter is at 16 and no word is
@@ -855,9 +856,10 @@ rises with the line in question.
      - dropped, counted in ``ORPHANS``, the entry is freed, no flag
    * - a status for a lost entry, or for a free entry while the top's lclk
        copy of ``mrst_n`` is asserted
-     - dropped, counted in ``ORPHANS`` and sets ``orphan``. A lost entry still
-       leaves as a lost line. Such a status can follow an ``mrst_n`` when a
-       partition's copy of the reset asserts one lclk edge after the top's.
+     - dropped and counted in ``ORPHANS``, without the flag. A lost entry
+       still leaves as a lost line. Such a status can follow an ``mrst_n`` when
+       a partition's copy of the reset asserts one lclk edge after the top's.
+       A status for a lost entry sets the flag again once the entry is freed.
    * - a status and the lost mark of ``mrst_n`` at the same edge
      - the status counts first, and the line leaves with its data
    * - a record taken after ``mrst_n`` falls and before ``ord_ready`` falls

@@ -67,7 +67,8 @@ $(FLAT)/$(1)/$(2)/figures.tsv: $(FLAT)/stamps/$(1)_$(2)
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
-# setup and hold in every mode at both corners, with hold on the macro write pins
+# setup and hold in every mode at both corners, without and with the port budgets,
+# the worst port path of each interface, and hold on the macro write pins
 .PHONY: check-flat-timing
 check-flat-timing: $(foreach run,$(FLAT_TIMING_RUNS),$(FLAT)/$(run)/figures.tsv)
 	python3 tests/flat/summary.py timing --name check-flat-timing --folder $(FLAT) \

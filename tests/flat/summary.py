@@ -12,7 +12,8 @@ def read_run(folder, mode, corner):
         return None
     run = {"mode": mode, "corner": corner, "sinks": {}, "macro_clocks": {}, "roots": {},
            "macro_hold": [], "launches": {}, "unclocked": [], "wires": "?", "partitions": [],
-           "annotation": {"unannotated": [], "partial": []}, "annotation_count": None}
+           "annotation": {"unannotated": [], "partial": []}, "annotation_count": None,
+           "references": [], "budgets": [], "ports": {}, "unreached": {}}
     with open(path) as file:
         for line in file:
             fields = line.rstrip("\n").split("\t")
@@ -39,6 +40,16 @@ def read_run(folder, mode, corner):
                 run["annotation"][fields[1]].append(fields[2])
             elif kind == "annotation_count":
                 run["annotation_count"] = (int(fields[1]), int(fields[2]))
+            elif kind == "reference":
+                run["references"].append((fields[1], fields[2], fields[3], number(fields[4]),
+                                          number(fields[5]), int(fields[6])))
+            elif kind == "budget":
+                run["budgets"].append((fields[1], fields[2], fields[3], fields[4], number(fields[5]),
+                                       fields[6], int(fields[7])))
+            elif kind == "port":
+                run["ports"][(fields[1], fields[2])] = (number(fields[3]), fields[4], fields[5])
+            elif kind == "unreached":
+                run["unreached"][fields[1]] = (int(fields[2]), fields[3] if len(fields) > 3 else "-")
     if "setup" not in run or "hold" not in run:
         return None
     return run
@@ -120,21 +131,76 @@ def run_faults(run):
     return faults
 
 
+def interfaces_of(run):
+    names = ["order", "flit", "apb", "scan"]
+    for partition in run["partitions"]:
+        match = re.match(r"u_chan(\d+)$", partition)
+        names.append("axi_ch%s" % match.group(1) if match else partition)
+    return names
+
+
+def port_faults(run):
+    name = "%s %s" % (run["mode"], run["corner"])
+    faults = []
+    for kind in ("setup_all", "hold_all"):
+        if kind not in run:
+            faults.append("%s: no %s slack with the port budgets" % (name, kind.split("_")[0]))
+    budgeted = set(budget[0] for budget in run["budgets"])
+    for interface in interfaces_of(run):
+        if interface not in budgeted:
+            faults.append("%s: %s has no port budget" % (name, interface))
+        for check in ("setup", "hold"):
+            if (interface, check) not in run["ports"]:
+                faults.append("%s: no %s figure for the %s ports" % (name, check, interface))
+        if interface not in run["unreached"]:
+            faults.append("%s: no count of the %s ports on no timed path" % (name, interface))
+    for (interface, check), (slack, start, end) in sorted(run["ports"].items()):
+        if math.isinf(slack):
+            faults.append("%s: %s %s port path %s to %s has no slack" % (name, interface, check, start, end))
+        elif slack < 0:
+            faults.append("%s: %s %s slack %s ps at the ports, %s to %s" % (name, interface, check, ps(slack), start, end))
+    return faults
+
+
+def worst_port(run, check):
+    slacks = [slack for (interface, kind), (slack, _, _) in run["ports"].items() if kind == check]
+    return min(slacks) if slacks else None
+
+
 def check_timing(args):
     runs, missing = runs_of(args.folder, args.runs)
     faults = ["%s: no figures, the sta session did not finish" % name for name in missing]
     rows = []
     macro_rows = []
+    port_rows = []
+    reference_rows = []
+    budget_rows = []
     for run in runs:
         name = "%s %s" % (run["mode"], run["corner"])
         setup_wns, setup_tns = run["setup"]
         hold_wns, hold_tns = run["hold"]
         rows.append([run["mode"], run["corner"], ps(setup_wns), ps(setup_tns), ps(hold_wns), ps(hold_tns),
-                     ps(run.get("setup_all", (None,))[0]), ps(run.get("hold_all", (None,))[0])])
+                     ps(run.get("setup_all", (None,))[0]), ps(run.get("hold_all", (None,))[0]),
+                     ps(worst_port(run, "setup")), ps(worst_port(run, "hold"))])
         if setup_wns < 0:
             faults.append("%s: setup slack %s ps" % (name, ps(setup_wns)))
         if hold_wns < 0:
             faults.append("%s: hold slack %s ps" % (name, ps(hold_wns)))
+        faults.extend(port_faults(run))
+        for interface in interfaces_of(run):
+            setup = run["ports"].get((interface, "setup"), (None, "-", "-"))
+            hold = run["ports"].get((interface, "hold"), (None, "-", "-"))
+            port_rows.append([run["mode"], run["corner"], interface, ps(setup[0]), setup[1], setup[2],
+                              ps(hold[0]), hold[1], hold[2]])
+        budgets = {}
+        for interface, direction, side, clock, delay, pin, count in run["budgets"]:
+            budgets.setdefault((interface, clock), {})[(direction, side)] = delay
+        for (interface, clock), delays in budgets.items():
+            budget_rows.append([run["mode"], run["corner"], interface, clock] +
+                               [ps(delays.get(key)) for key in (("input", "max"), ("input", "min"),
+                                                                ("output", "max"), ("output", "min"))])
+        for clock, scope, pin, mean, latency, registers in run["references"]:
+            reference_rows.append([run["mode"], run["corner"], clock, scope, registers, ps(mean), ps(latency), pin])
 
         pins = run["macro_hold"]
         unchecked = [pin for pin, slack in pins if math.isinf(slack)]
@@ -150,13 +216,27 @@ def check_timing(args):
                           % (name, len(negative), ps(worst[1]), worst[0]))
         faults.extend(run_faults(run))
 
-    lines = ["Flat timing of rpk_top with every partition copy, slack in ps. The last two columns include",
-             "the port budgets against the ideal clock edge, which the top's own sign-off judges.", ""]
+    lines = ["Flat timing of rpk_top with every partition copy, slack in ps. The columns with ports include",
+             "the port budgets of the top's SDC, each counted from the mean clock arrival at the flat registers",
+             "of its clock, and for a channel's AXI ports at the registers of its partition copy.", ""]
     lines += table(["mode", "corner", "setup wns", "setup tns", "hold wns", "hold tns",
-                    "setup with ports", "hold with ports"], rows)
+                    "setup with ports", "hold with ports", "port setup", "port hold"], rows)
     lines += ["", "Hold on the channel macros' write pins (wdata_in, waddr_in, wen_in), launched from partition flops", ""]
     lines += table(["mode", "corner", "pins", "worst hold", "at", "failing"], macro_rows)
-    return finish(args, lines, wire_notes(runs), faults)
+    details = ["", "Worst port path of each interface", ""]
+    details += table(["mode", "corner", "interface", "setup", "from", "to", "hold", "from", "to"], port_rows)
+    details += ["", "Port budgets as set, in ps after the reference register's clock arrival", ""]
+    details += table(["mode", "corner", "interface", "clock", "input max", "input min", "output max", "output min"],
+                     budget_rows)
+    details += ["", "Reference of the port budgets, the register nearest the mean latency of its clock's registers", ""]
+    details += table(["mode", "corner", "clock", "registers of", "registers", "mean", "reference", "at"], reference_rows)
+    notes = wire_notes(runs)
+    for run in runs:
+        for interface, (count, first) in sorted(run["unreached"].items()):
+            if count:
+                notes.append("note: %s %s: %d %s ports with a budget are on no timed path, first %s"
+                             % (run["mode"], run["corner"], count, interface, first))
+    return finish(args, lines, notes, faults, details)
 
 
 def spread(sinks):

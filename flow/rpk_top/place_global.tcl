@@ -133,6 +133,22 @@ lassign [pin_density $box] worst over
 puts [format "lookup cone: %d cells in %.1f %.1f %.1f %.1f um, %.1f pins/um2 at most, %d bins over 24" \
   [llength $cone] {*}$box $worst $over]
 
+# The strips hold more fixed area than free, and as regions of their own
+# they drove the placement with timing to diverge (GPL-0305), empty ones
+# as well. Their port buffers keep the places that the first placement gave
+# them, and the strips go.
+set strip_cells {}
+foreach side {north south} {
+  set group [$block findGroup ${side}_strip]
+  set region [$group getRegion]
+  foreach inst [$group getInsts] {
+    $inst setPlacementStatus FIRM
+    lappend strip_cells $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
 # The detailed placer would take the partial blockage as a full one and
 # empty the box, so it goes before the database is written.
 for {set round 1} {$round <= 2} {incr round} {
@@ -151,5 +167,8 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   set box [list [expr {min($x0, $u0 - 3.0)}] [expr {min($y0, $v0 - 3.0)}] \
                [expr {max($x1, $u1 + 3.0)}] [expr {max($y1, $v1 + 3.0)}]]
+}
+foreach inst $strip_cells {
+  $inst setPlacementStatus PLACED
 }
 write_db $::env(TOP_DIR)/3_1_gplace.odb

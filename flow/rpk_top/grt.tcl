@@ -15,9 +15,40 @@ set_top_routing
 read_mode_sdc $::env(TOP_SDC_F)
 set_propagated_clock [all_clocks]
 
+# The trunks and H-trees get M6 and M7 to themselves, which lie nearly
+# empty over the partitions. Every other clock net takes the signal layers:
+# the router counts a net as a clock net when the clocks reach it, so the
+# clocks are cut at each cell that the H-tree drives for the length of the
+# global route.
+set block [ord::get_db_block]
+set htree_cells {^clkbuf_(lclk|mclk)_(mux|rise_\d+|trunk_\d+|part_delay_\d+|centre|half\d|column\d|east_\d+|east_drop_\d+)$}
+set htree_nets 0
+set htree_loads {}
+foreach inst [$block getInsts] {
+  if {![regexp $htree_cells [$inst getName]]} {
+    continue
+  }
+  incr htree_nets
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal] && ![regexp $htree_cells [[$term getInst] getName]]} {
+      lappend htree_loads [[$term getInst] getName]
+    }
+  }
+}
+set pclk_start [$block findInst clkbuf_pclk_delay_1]
+if {$pclk_start eq "NULL"} {
+  set pclk_start [$block findInst clkbuf_pclk_tree_root_0]
+}
+lappend htree_loads [$pclk_start getName]
+puts "clock routing: $htree_nets trunk and H-tree nets on $htree_clock_layers, clocks cut at [llength $htree_loads] cells"
+set_disable_timing [get_cells $htree_loads]
+set_routing_layers -clock $htree_clock_layers
+
 # global route
 pin_access
 global_route -congestion_report_file $::env(TOP_DIR)/reports/congestion.rpt -verbose
+unset_disable_timing [get_cells $htree_loads]
+set_top_routing
 estimate_parasitics -global_routing
 
 # port budgets from the mean arrival, now with the wires

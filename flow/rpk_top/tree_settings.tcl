@@ -3,6 +3,7 @@
 # the partition's. Delay chains are built long and tapped once the
 # arrivals are known.
 set clock_wire_layer M5
+set htree_clock_layers M6-M7
 set clock_tree_limits {gate 24 leaf 24 branch 8 span 30}
 set clock_tree_cells {
   gate BUFx4_ASAP7_75t_SL

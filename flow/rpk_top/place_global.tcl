@@ -59,6 +59,10 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144 -corner_avoidance 4
 # only moved the root beside it. So the box is taken from the cone's own
 # cells where the first placement put them. The cone is spread inside it in the
 # placement with timing, and the box grows once if the cone leaves it.
+proc um_dbu {value} {
+  expr {round($value * [$::block getDbUnitsPerMicron])}
+}
+
 proc lookup_cone {} {
   set drivers {}
   set names {lookup_ready* lookup_len* lookup_code* lookup_poison*}
@@ -71,7 +75,8 @@ proc lookup_cone {} {
   set cone {}
   foreach cell [get_fanin -to $drivers -flat -only_cells] {
     set inst [$::block findInst [get_full_name $cell]]
-    if {$inst ne "NULL" && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
+    if {$inst ne "NULL" && [$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq "east"
+        && ![regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} {
       lappend cone $inst
     }
   }
@@ -85,11 +90,16 @@ proc cone_box {insts margin} {
   set ys [lsort -real [lmap inst $insts {expr {[lindex [$inst getLocation] 1] / double($dbu)}}]]
   set low [expr {int(0.02 * [llength $xs])}]
   set high [expr {[llength $xs] - 1 - $low}]
-  set core [$::block getCoreArea]
-  list [expr {max([lindex $xs $low] - $margin, [$core xMin] / double($dbu))}] \
-       [expr {max([lindex $ys $low] - $margin, [$core yMin] / double($dbu))}] \
-       [expr {min([lindex $xs $high] + $margin, [$core xMax] / double($dbu))}] \
-       [expr {min([lindex $ys $high] + $margin, [$core yMax] / double($dbu))}]
+  clip_to_east [list [expr {[lindex $xs $low] - $margin}] [expr {[lindex $ys $low] - $margin}] \
+                     [expr {[lindex $xs $high] + $margin}] [expr {[lindex $ys $high] + $margin}]]
+}
+
+proc clip_to_east {box} {
+  set dbu [expr {double([$::block getDbUnitsPerMicron])}]
+  set fence [lindex [[[$::block findGroup east] getRegion] getBoundaries] 0]
+  lassign $box x0 y0 x1 y1
+  list [expr {max($x0, [$fence xMin] / $dbu)}] [expr {max($y0, [$fence yMin] / $dbu)}] \
+       [expr {min($x1, [$fence xMax] / $dbu)}] [expr {min($y1, [$fence yMax] / $dbu)}]
 }
 
 # signal pins per um2 in 4 um bins over the box, the router's supply being about 24
@@ -149,6 +159,37 @@ foreach side {north south} {
   odb::dbRegion_destroy $region
 }
 
+# The macros' tie cells are the only cells of the top level outside a
+# fence. Their pins lie on the macros, so their overflow never fell under
+# 0.27 and the placement with timing diverged on them. Each is held just
+# outside its macro's edge, beside the pin that it drives.
+set ties {}
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach term [[[lindex [$inst getITerms] 0] getNet] getITerms] {
+    if {![[[$term getInst] getMaster] isBlock]} {
+      continue
+    }
+    set macro [[$term getInst] getBBox]
+    lassign [$term getAvgXY] - x y
+    set gap [um_dbu 0.6]
+    set edges [list [expr {$x - [$macro xMin]}] [expr {[$macro xMax] - $x}] [expr {$y - [$macro yMin]}] [expr {[$macro yMax] - $y}]]
+    switch [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]] {
+      0 {set x [expr {[$macro xMin] - $gap}]}
+      1 {set x [expr {[$macro xMax] + $gap}]}
+      2 {set y [expr {[$macro yMin] - $gap}]}
+      3 {set y [expr {[$macro yMax] + $gap}]}
+    }
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus FIRM
+    lappend ties $inst
+    break
+  }
+}
+puts "tie cells held beside their macros: [llength $ties]"
+
 # The detailed placer would take the partial blockage as a full one and
 # empty the box, so it goes before the database is written.
 for {set round 1} {$round <= 2} {incr round} {
@@ -165,10 +206,10 @@ for {set round 1} {$round <= 2} {incr round} {
   if {$u0 >= $x0 && $v0 >= $y0 && $u1 <= $x1 && $v1 <= $y1} {
     break
   }
-  set box [list [expr {min($x0, $u0 - 3.0)}] [expr {min($y0, $v0 - 3.0)}] \
-               [expr {max($x1, $u1 + 3.0)}] [expr {max($y1, $v1 + 3.0)}]]
+  set box [clip_to_east [list [expr {min($x0, $u0 - 3.0)}] [expr {min($y0, $v0 - 3.0)}] \
+                             [expr {max($x1, $u1 + 3.0)}] [expr {max($y1, $v1 + 3.0)}]]]
 }
-foreach inst $strip_cells {
+foreach inst [concat $strip_cells $ties] {
   $inst setPlacementStatus PLACED
 }
 write_db $::env(TOP_DIR)/3_1_gplace.odb

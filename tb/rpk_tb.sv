@@ -1991,6 +1991,14 @@ module rpk_tb;
     short_bursts(2, 32);
     check_counters("after short bursts");
     expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR after short bursts");
+
+    // the status table's orphan rows, from both resets with the credits held back
+    credits_enable = 1'b0;
+    offset_in_cycle();
+    pulse_resets(1'b1, 1'b1, 20.0);
+    wait_ord_ready(2000.0, "before the orphan rows");
+    wait_link(30);
+    orphan_rows();
   endtask
 
   // every read is held until all are ready, so each controller then offers a beat in every cycle.
@@ -2693,9 +2701,7 @@ module rpk_tb;
     expect_orphan_row(1, 1'b0, row);
   endtask
 
-  task automatic run_orphans();
-    credits_enable = 1'b0;
-    power_up(1'b0);
+  task automatic orphan_rows();
     response_percent = 0;
     latency_min_ns = 10;
     latency_max_ns = 20;
@@ -2756,6 +2762,12 @@ module rpk_tb;
     orphans_max = orphans_seen;
     check_counters("after the orphan cases");
     expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR after the orphan cases");
+  endtask
+
+  task automatic run_orphans();
+    credits_enable = 1'b0;
+    power_up(1'b0);
+    orphan_rows();
   endtask
 
   // run

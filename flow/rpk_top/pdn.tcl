@@ -90,16 +90,24 @@ foreach name {VDD VSS} {
 # The row next to a partition's top or bottom edge has its VSS rail on that
 # edge, half inside the partition's obstruction, so no via reaches it there and
 # it is fed only from the 4.3 um gaps between partitions. A cell on that row
-# read 7.4% of drop in top-signoff-2, so the row is blocked over the
-# partition's width and its taps are removed.
+# read 7.4% of drop in top-signoff-2, so the row on the macro band's side is
+# blocked over the partition's width and its taps are removed. The strips on
+# the die's side hold only the port buffers, and blocked there they left
+# global placement no room (GPL-0301).
 set row_height [expr {round($kit_row_height * [$block getDbUnitsPerMicron])}]
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
 set blocked_taps 0
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getName] ne "rpk_chan"} {
     continue
   }
   set bbox [$partition getBBox]
-  foreach {y0 y1} [list [expr {[$bbox yMin] - $row_height}] [$bbox yMin] [$bbox yMax] [expr {[$bbox yMax] + $row_height}]] {
+  if {[$bbox yMin] > $die_middle} {
+    set rows [list [expr {[$bbox yMin] - $row_height}] [$bbox yMin]]
+  } else {
+    set rows [list [$bbox yMax] [expr {[$bbox yMax] + $row_height}]]
+  }
+  foreach {y0 y1} $rows {
     odb::dbBlockage_create $block [$bbox xMin] $y0 [$bbox xMax] $y1
     foreach inst [$block getInsts] {
       set box [$inst getBBox]

@@ -21,7 +21,7 @@ set_propagated_clock [all_clocks]
 # clocks are cut at each cell that the H-tree drives for the length of the
 # global route.
 set block [ord::get_db_block]
-set htree_cells {^clkbuf_(lclk|mclk)_(mux|rise_\d+|trunk_\d+|part_delay_\d+|centre|half\d|column\d|east_\d+|east_drop_\d+)$}
+set htree_cells {^clkbuf_(lclk|mclk)_(mux|rise_\d+|trunk_\d+|part_delay_\d+|centre|half\d|drop\d|column\d|east_\d+|east_drop_\d+)$}
 set htree_nets 0
 set htree_loads {}
 foreach inst [$block getInsts] {

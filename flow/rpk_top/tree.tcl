@@ -300,7 +300,10 @@ set lane_y [expr {($north_bottom + $south_top) / 2}]
 # detoured the trunks and the H-tree around them, up to 3.5 times their
 # length, while M6 over the partitions stayed nearly empty. So the trunk,
 # the centre and the halves run along the north partitions' lower edge,
-# and only the drops to the column nodes cross the macro row, upright.
+# and only the drops to the column nodes cross the macro row, upright. A
+# drop buffer above each column keeps the router from joining a half's two
+# columns inside the lane, where it then detoured one of them over the south
+# partitions.
 set partition_bottom Inf
 set partition_east -Inf
 foreach n {0 1 2 3} {
@@ -346,7 +349,8 @@ foreach clock {lclk mclk} offset {-0.8 0.8} macro_pin {rclk wclk} {
     set half_net [buffer_at $clock_tree_cells_node ${clock}_half$half $centre [lindex $halves $half] $top_y]
     foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
       set column_x [lindex $columns $column]
-      set node [buffer_at $clock_tree_cells_node ${clock}_column$column $half_net $column_x $y]
+      set drop [buffer_at $clock_tree_cells_node ${clock}_drop$column $half_net $column_x $top_y]
+      set node [buffer_at $clock_tree_cells_node ${clock}_column$column $drop $column_x $y]
       foreach n [list $column [expr {$column + 4}]] {
         set side [expr {$n < 4 ? 1 : -1}]
         set term [pin_of u_chan$n $clock]

@@ -168,7 +168,16 @@ foreach inst [$block getInsts] {
   if {[$inst getGroup] ne "NULL" || [$inst isFixed] || ![string match TIE* [[$inst getMaster] getName]]} {
     continue
   }
-  foreach term [[[lindex [$inst getITerms] 0] getNet] getITerms] {
+  set output ""
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      set output $term
+    }
+  }
+  if {$output eq "" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  foreach term [[$output getNet] getITerms] {
     if {![[[$term getInst] getMaster] isBlock]} {
       continue
     }
@@ -190,6 +199,18 @@ foreach inst [$block getInsts] {
 }
 puts "tie cells held beside their macros: [llength $ties]"
 
+# Any other cell outside the fences keeps its place too, so that the top
+# level takes no part in the placement with timing. With a few cells of its
+# own it never reached its overflow target and diverged.
+set loose {}
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    lappend loose $inst
+  }
+}
+puts "other cells outside the fences held: [llength $loose]"
+
 # The detailed placer would take the partial blockage as a full one and
 # empty the box, so it goes before the database is written.
 for {set round 1} {$round <= 2} {incr round} {
@@ -209,7 +230,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set box [clip_to_east [list [expr {min($x0, $u0 - 3.0)}] [expr {min($y0, $v0 - 3.0)}] \
                              [expr {max($x1, $u1 + 3.0)}] [expr {max($y1, $v1 + 3.0)}]]]
 }
-foreach inst [concat $strip_cells $ties] {
+foreach inst [concat $strip_cells $ties $loose] {
   $inst setPlacementStatus PLACED
 }
 write_db $::env(TOP_DIR)/3_1_gplace.odb

@@ -645,56 +645,181 @@ The outline is a rectangle with four partitions on the north edge
 (``u_chan0`` to ``u_chan3``, orientation N) and four on the south
 (``u_chan4`` to ``u_chan7``, orientation FS), each with its AXI pins on the
 die edge. The middle band holds the two macro rows, each partition's four
-macros directly under it as two back-to-back pairs sharing one pin channel.
-The order macro, status table, release, read issue, aligner, completion merge
-and flit registers sit at the east end; clock muxes, reset synchronizers, APB
-and scan ports at the west end. Every top channel is at most 12 um wide.
-Partitions route on M2 to M5 and the top up to M7.
+macros directly under it as two pairs, the macros of a pair facing each
+other across a 12 um pin channel. The order macro, status table, release,
+read issue, aligner, completion merge, flit registers, rate-change
+controller, lclk reset synchronizers and the APB's lclk side sit at the
+east end. The clock muxes, the pclk reset synchronizer and the APB's pclk
+side sit at the west end, beside the APB, clock, reset, rate and scan pins.
+Every top channel is at most 12 um wide. Partitions route on M2 to M5 and
+the top up to M7.
 
-The partition's outline comes from its routed cell area. Placement, scan,
-repair, the tree and hold buffers take the synthesized area (2,941 um2) up
-by 26.2%, so the core is 2,941 x 1.262 / 0.58 um2, each side rounded to the
-nearest grid step: 79.92 by 79.92 um inside a die of 81.65 by 82.08 um, an
-even number of rows so that the flipped copies keep their rails. The routed
-partition sits at 58.3%.
+Partition outline
+^^^^^^^^^^^^^^^^^
 
-The die follows from the partitions: four a row at a pitch of 85.97 um
-(4.32 um between neighbours), two macro rows of 28 um with 8 um to their
-partitions and 11.69 um between them, four-row strips for the AXI port
-buffers along the north and south edges, and east and west ends sized from
-their cell area at 55%. That gives 388.37 by 252.18 um. Inside a row the gap
-between neighbouring partitions' macro groups is wider than the 12 um limit,
-because four 8.36 um macros do not fill a partition's column.
+The partition's core holds its routed cell area at the specification's 58%
+utilization. The floorplan takes the synthesized cell area and grows it by
+what placement, scan, repair, the clock tree and hold buffers add, which was
+26.2% on the routed partition of run chan-signoff-1 (3,712 um2 of cells
+from 2,941 um2). Each side is rounded to the nearest step. The width steps
+by 0.432 um, the grid that the site and the M3 and M5 tracks share, and the
+height by two 0.27 um rows, so that the flipped copies keep their rails. The
+die adds two grid steps at each side and four rows at the top and bottom.
+
+.. list-table:: Partition outline
+   :header-rows: 1
+   :widths: 24 48 28
+
+   * - figure
+     - derivation
+     - value
+   * - synthesized cell area A
+     - synthesis
+     - 2,941 um2
+   * - core area
+     - A x (1 + 0.262) / 0.58
+     - 6,399 um2
+   * - core width
+     - square root of the core area, to the nearest 0.432 um
+     - 79.920 um (185 steps)
+   * - core height
+     - core area over the width, to the nearest 0.54 um
+     - 79.920 um (148 row pairs)
+   * - die
+     - core plus 2 x 0.864 um, by core plus 2 x 1.080 um
+     - 81.648 by 82.080 um
+
+Run chan-signoff-2 was built on this outline and reads 58.3% with
+``make check-utilization``.
+
+Die outline
+^^^^^^^^^^^
+
+The die is built outward from the partition (81.648 by 82.080 um) and the
+``fakeregfile_64x64`` macro (8.36 by 28.00 um), whose sizes the floorplan
+reads from their views. Every x is a multiple of 0.432 um, so that partition
+pins stay on the M3 and M5 tracks, and the core is a whole number of row
+pairs high.
+
+The height stacks the same layers from each die edge towards the middle.
+The core height is 2 x (1.08 + 82.08 + 8 + 28) + 12 = 250.32 um, rounded
+down to 463 row pairs (250.020 um), which leaves 11.70 um for the lane
+channel.
+
+.. list-table:: Die height, from each edge to the middle
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - layer
+     - height
+     - derivation
+   * - pin margin, outside the core
+     - 1.080 um
+     - four rows
+   * - AXI port-buffer strip
+     - 1.080 um
+     - four rows
+   * - partition
+     - 82.080 um
+     - partition outline
+   * - channel to the macro row
+     - 8.000 um
+     -
+   * - macro row
+     - 28.000 um
+     - macro height
+   * - lane channel, shared by both halves
+     - 11.700 um
+     - what the rounding of the core leaves of 12 um
+   * - die height
+     - 252.180 um
+     - 250.020 um of core plus both margins
+
+The width runs from the west end across the four partition columns to the
+east end. An end is as wide as its cells need at 55%, counted as placed with
+every flop as its scan twin and a BUFx4 port buffer for each of its ports,
+which ends near 60% once placement has buffered and repaired them. The east
+end also holds a column for the order macro and its halo outside the fence
+of the east logic, since the placer does not see a macro inside a fence.
+In the floorplan of run top-route-2 the east logic came to 3,714 um2 and the
+west end to 54 um2, so the west end is set by its 8 um minimum for pins.
+
+.. list-table:: Die width, west to east
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - layer
+     - width
+     - derivation
+   * - pin margin, outside the core
+     - 0.864 um
+     - two grid steps
+   * - west end
+     - 8.208 um
+     - the larger of its cells at 55% over 250.02 um and 8 um, rounded up
+   * - three partition columns
+     - 3 x 85.968 um
+     - partition width plus 4 um, rounded up, which leaves 4.32 um between
+       neighbours
+   * - fourth partition
+     - 81.648 um
+     -
+   * - order macro column
+     - 11.664 um
+     - 8.36 um, a 1.08 um halo at each side and 1 um, rounded up
+   * - east logic
+     - 27.216 um
+     - 3,714 um2 / 0.55 / 250.02 um = 27.01 um, rounded up
+   * - pin margin, outside the core
+     - 0.864 um
+     - two grid steps
+   * - die width
+     - 388.368 um
+     - 386.640 um of core (895 steps) plus both margins
+
+Run top-outline records this outline, 388.368 by 252.180 um (97,939 um2),
+which the locked limits hold as the die-area goal. The floorplan measures
+the channels between the placed blocks and stops on any wider than 12 um.
+They are 4.32 um between partitions, about 8 um between a partition and its
+macros and about 11.7 um between the macro rows, and each pin channel is
+12 um. Inside a row the gap between neighbouring partitions' macro groups is
+wider than the limit. A group of four macros and two pin channels is
+57.44 um wide and is centred under its 81.648 um partition, so the gap is
+81.648 - 57.44 + 4.32 = 28.53 um.
+
+Clock tree
+^^^^^^^^^^
 
 Each mux output drives its own tree. The five clock pins (``lclk_f``,
 ``lclk_r``, ``mclk_f``, ``mclk_r``, ``scan_clk``) sit on the west edge at
-the height of the lane channel between the macro rows, each behind a BUFx6f
-port buffer, and the two muxes are placed beside them. At the top, lclk and
-mclk leave the mux through a BUFx24 and run east along the lane channel,
-with a BUFx24 every 90 um, to the die centre. From there an H-tree of
-BUFx16f reaches a node under each pair of partitions, and a BUFx12 beside
-each partition's clock pin drives that pin alone. The top's own lclk
-registers at the east end hang on a tree built like the partition's (root,
-branches, one gate stage with a buffer for each group of 24 registers or a
-copy of their clock gate, and leaves), fed by the trunk's continuation from
-the centre. The order macro's clocks share a leaf with the flops around its
-pins. The tree's nets are routed as clock nets on M4 to M7.
+the height of the lane channel, each behind a BUFx6f port buffer, and the
+two muxes are placed beside them. lclk and mclk leave their mux through a
+BUFx24 and rise to a trunk 1.6 um under the north partitions' lower edge,
+which runs east with a BUFx24 every 90 um to the die centre. The trunk keeps
+out of the lane channel, where the router detoured the tree's nets around
+the macro band's data buses. A delay chain follows at the centre, then an
+H-tree of BUFx16f to a node in the lane channel between the two partitions
+of each column, and a BUFx12 beside each partition's clock pin drives that
+pin alone. The trunk and H-tree nets are routed on M6 and M7, which lie
+nearly empty over the partitions, and the rest of each tree on the signal
+layers.
 
-The partition adds its own insertion behind its pin (196 ps for lclk and
-166 to 190 ps for mclk at SS). Delay chains of BUFx2 cells, built long and
-then tapped once the arrivals are known, bring the sides level. The east
-chain puts the top's lclk registers 12.5 ps ahead of the partitions'
-registers, because the top's registers spread over about 45 ps and their
-latest must stay under the insertion limit. Each partition's channel macros
-hang on its column node through a chain of their own, tapped so that their
-clocks arrive 25 ps before the partition's registers (the middle of the 0
-to 50 ps window). A macro clock is driven by one BUFx4 in each pin channel,
-for the two macros facing it. In shift every tree runs on ``scan_clk`` and
-the APB's pclk registers launch into the top's lclk registers, so the pclk
-tree has a delay chain of its own ahead of its root, tapped to the top's
-lclk registers' mean arrival. The trees are built before the port budgets
-are read again and repair starts. Arrivals, skew and the taps of each run
-are in its record.
+The top's own lclk registers at the east end hang on a tree built like the
+partition's (root, branches, one gate stage with a buffer for each group of
+24 registers or a copy of their clock gate, and leaves), fed by the trunk's
+continuation from the centre through a delay chain of its own. The order
+macro's clocks share a leaf with the flops around its pins. Each
+partition's channel macros hang on its column node through a delay chain of
+their own, and a macro clock is driven by one BUFx4 in each pin channel, for
+the two macros facing it. In shift every tree runs on ``scan_clk`` and the
+APB's pclk registers launch into the top's lclk registers, so the pclk tree
+has a delay chain of its own ahead of its root. The delay chains are BUFx2
+cells of about 25 ps each, built long and then tapped once the arrivals are
+known. The trees are built before the port budgets are read again and
+repair starts. Arrivals, skew and the taps of each run are in its record.
+
+Clock insertion budget
+^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table:: Clock limits, measured on the flat layout at SS and FF
    :header-rows: 1
@@ -712,21 +837,167 @@ are in its record.
        write data
      - 0 to 50 ps
 
-Port budgets at the top
------------------------
+A partition's registers lie behind the top's tree and then the partition's
+own, so the insertion limit is split at the partition's clock pin. The
+partition's share is its own insertion, which is fixed once it is hardened.
+The tree settings take it from the partition's final report as 196.5 ps on
+lclk and 182.7 ps on mclk at SS, both means, and its mclk registers span
+166.2 to 190.1 ps in run chan-signoff-2. The top takes the rest, less the
+margin that its own registers need above the partitions'. A partition's
+registers are counted at their pin's arrival plus the partition's mean
+insertion, and the taps aim the other sinks at them.
 
-Port budgets count from the mean clock arrival at the registers behind the
-ports. The top has no mclk register of its own, since every AXI port ends
-in a partition. Each channel's AXI budgets therefore count from its
-partition's registers, with the partition's clock pin as the reference pin
-and the partition's own insertion added: the longer insertion (194 ps) for
-setup and the shorter (110 ps, the fast corner's) for hold, so that neither
-corner is timed optimistically. The lclk ports end in the top's own
-registers and use their mean arrival.
+.. list-table:: Tap targets at SS
+   :header-rows: 1
+   :widths: 36 64
 
-Outside shift nothing samples ``scan_out``, so in the functional modes its
-budget leaves the whole period to the block. In shift the scan ports keep
-40% of scan_clk outside.
+   * - sinks
+     - mean arrival
+   * - the top's lclk registers
+     - 12.5 ps before the partitions' lclk registers
+   * - a channel macro's write clock
+     - 25 ps before the mclk registers of its partition, which launch its
+       write data, the middle of the 0 to 50 ps window
+   * - the APB's pclk registers
+     - the top's lclk registers, for shift
+
+On lclk, whichever of the top's registers and the partitions comes later
+keeps its chain at no delay, and the other is tapped to meet it. The top's
+registers aim half a delay cell early because they spread over about 40 ps,
+with a tail of late ones. In run top-cts-1 they spread over 41.6 ps and
+their latest came 27.4 ps after the partitions' registers (568.3 against
+about 540.9 ps), with the order macro's clocks 29.8 ps after. The lclk
+budget therefore keeps 30 ps above the partitions' registers. On mclk
+the latest sinks are the partitions' own registers, since the top has no
+mclk register and the macros' write clocks come 25 ps earlier.
+
+.. list-table:: Insertion budget at SS (ps)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - share
+     - lclk
+     - mclk
+   * - top, PLL pin to a partition's clock pin (port buffer, mux, trunk,
+       delay chain, H-tree and pin buffer)
+     - 363.5
+     - 399.9
+   * - partition, clock pin to its registers
+     - 196.5 (mean)
+     - 190.1 (latest)
+   * - the top's registers and the order macro above the partitions'
+       registers
+     - 30.0
+     - none
+   * - limit
+     - 590
+     - 590
+
+In run top-cts-1 the estimate after the trees put the partitions' pins at
+about 343 to 345 ps on both clocks and the latest sink, the order macro, at
+570.7 ps. Every channel macro's write clock came 24 to 26 ps before its
+partition's registers. In run top-route-2 the estimate put the latest sink
+at 549.7 ps, but the extracted layout reached 639.8 ps on lclk, 49.8 ps over
+the limit. At that run's global route the H-tree's nets from the centre to
+the east half and on to column 2 took 108 and 102 ps, against about 30 ps
+each in the estimate, because they were detoured in the lane channel. The
+trunk, the centre and the halves now run along the north partitions' edge,
+with only the drops to the column nodes in the lane channel, and their nets
+are routed on M6 and M7. No recorded run has built them there yet, and none
+splits the top's share among the port buffer, mux, trunk and H-tree.
+
+Port budgets
+------------
+
+Every port budget gives the other side a share of the running period,
+counted from the mean clock arrival at the registers behind the ports
+(midway between each register's early and late arrival). A register on the
+other side that is clocked at that arrival has exactly its share. The
+resets and the rate-change pins of both levels land in synchronizers, so
+they carry only a maximum delay of 1000 ps, the shortest running period
+(lclk_f's), and no hold check.
+
+.. list-table:: Top ports
+   :header-rows: 1
+   :widths: 30 12 16 42
+
+   * - interface
+     - clock
+     - outside
+     - counted from
+   * - AXI R and B of channel N (``chN_*``)
+     - mclk
+     - 40% each way
+     - the partition's mclk registers, its ``u_chanN/mclk`` pin plus its
+       own insertion
+   * - request order (``ord_*``)
+     - lclk
+     - 50% each way
+     - the top's lclk registers
+   * - flit out and credit in (``flit_*``)
+     - lclk
+     - 45% each way
+     - the top's lclk registers
+   * - APB (``apb_*``)
+     - pclk
+     - 40% each way
+     - the APB's pclk registers
+   * - scan ports in shift
+     - scan_clk
+     - 40% each way
+     - the top's lclk registers
+   * - ``scan_out`` in func_f and func_r
+     - its chain's clock
+     - none
+     - the chain's registers
+
+The top has no mclk register of its own, since every AXI port ends in a
+partition. Each channel's AXI budgets therefore take the partition's clock
+pin as their reference and add the partition's own insertion, the longer
+(194 ps, from 166.4 to 193.7 ps at SS in run chan-route-2) for setup and the
+shorter (110 ps, from 109.8 to 124.2 ps at FF in the same run) for hold. With
+T the mclk period, an input's maximum delay is 0.4 T + 194 ps and its
+minimum 110 ps, and an output's maximum is 0.4 T - 110 ps and its minimum
+-194 ps. The resized partition of run chan-signoff-2 spans 166.2 to
+190.1 ps at SS, inside the setup figure. The sign-off's port-budget check
+expects the AXI delays to count from the top's own mclk registers, which do
+not exist, so it stays open on them in run top-signoff-2. Outside shift
+nothing samples ``scan_out``, so in the functional modes its budget leaves
+the whole period to the block.
+
+Inside the partition every budget counts from the partition's own mean
+arrival on the port's clock, and the top's wires take what the two sides
+leave.
+
+.. list-table:: Partition ports
+   :header-rows: 1
+   :widths: 34 12 14 40
+
+   * - interface
+     - clock
+     - inside
+     - the rest
+   * - AXI R and B (``axi_*``), port to first flop and flop to port
+     - mclk
+     - 50%
+     - 10% for the top's strip buffer and wire, 40% outside the block
+   * - macro write (``mem_*``), flop to pin
+     - mclk
+     - 50%
+     - the top's wire and the macro's setup, less the 25 ps by which the
+       macro's write clock leads
+   * - status and completion (``sts_*``, ``cpl_*``), flop to pin
+     - lclk
+     - 40%
+     - 60% for the wire to the east end and the top's register
+   * - ``sts_ready`` and ``cpl_ready``, pin to flop
+     - lclk
+     - 60%
+     - 40% for the top's flop at the east end and its wire
+   * - scan ports in shift
+     - scan_clk
+     - 60%
+     - 40% outside
 
 Scan chains
 -----------
@@ -777,3 +1048,48 @@ feeds the top. The sign-off's static IR drop at the top takes those 426
 points a rail as its sources, and the drop above M7 belongs to the chip.
 The partition is fed over its M5 straps from the top's M6, so its drop adds
 to the top's.
+
+IR drop budget
+--------------
+
+The specification limits the static IR drop to 3% of the supply per rail.
+A partition's cells see the top's drop at the partition's straps plus the
+partition's own, so the limit is shared between the levels.
+
+.. list-table:: IR drop shares, per rail
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - level
+     - share
+     - from
+   * - ``rpk_chan``
+     - 0.6%
+     - its M5 straps to its cells
+   * - ``rpk_top``
+     - 2.4%
+     - the feed points (see `Power feed`_) to its cells, its macros and the
+       partitions' straps
+   * - both
+     - 3%
+     - the feed points to any cell
+
+The partition's share is about twice its drop in run chan-route-2 (0.27% at
+4.9 mW), and the top, which holds every macro, takes the rest.
+
+The drop is judged at the sign-off's power, from the testbench's sustained
+workload in func_f at the typical corner. Each cell counts at its Liberty
+power for that activity and each partition at its own run's power (4.69 mW
+in run chan-signoff-2). Each of the 33 register files counts at its Liberty
+power plus 1.2 mW, as the locked limits set it. The Liberty power of a
+register file at the workload is about 5.0 mW (run top-grid-1), so each
+counts about 6.2 mW, more than the 1.2 mW a macro at which the limit is
+stated.
+
+On the layout of run chan-signoff-2, ``make check-ir`` reads 0.25% on VDD
+and 0.23% on VSS for the partition. Run top-signoff-2 read 2.75% on VDD and
+7.36% on VSS for the top, over its share on both rails, and was judged
+against an earlier share of 2%. The sum of the two levels is 3.00% on VDD,
+at the limit, and 7.59% on VSS. The trial of run top-grid-1 read 1.23% on
+VDD with 1.2 mW a macro in place of the Liberty power, and it is not a
+sign-off figure.

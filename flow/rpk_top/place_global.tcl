@@ -214,6 +214,14 @@ puts "other cells outside the fences held: [llength $loose]"
 # The detailed placer would take the partial blockage as a full one and
 # empty the box, so it goes before the database is written.
 for {set round 1} {$round <= 2} {incr round} {
+  # buffers that the last round's timing repair kept join their fences, or are held
+  join_fences
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus FIRM
+      lappend loose $inst
+    }
+  }
   set lookup_root [create_blockage -region $box -max_density 70]
   global_placement -timing_driven -density 0.75
   odb::dbBlockage_destroy $lookup_root

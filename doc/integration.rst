@@ -512,28 +512,133 @@ trial is not a sign-off figure.
 Hand-off views
 --------------
 
-``make handoff`` builds these views of both levels from the final routed
-databases, under ``build/handoff/rpk_top`` and ``build/handoff/rpk_chan``,
-with a SHA256SUMS file.
+Each level is handed off as the sign-off judged it. A file is either one that
+the level's whole sign-off run read or wrote, or a flow view written from the
+database that the run read. ``make handoff`` first writes the top's LEF and
+Liberty from its signed-off database (``views-top``, with ``final.odb`` held
+as it stands, so that the layout is not rerun) and then runs
+``make handoff-files``, which builds nothing. The views land under
+``build/handoff/rpk_chan`` and ``build/handoff/rpk_top``, with a SHA256SUMS
+file over both.
 
-.. list-table::
+``make handoff-files`` fails when:
+
+- a sign-off folder holds no report, or its report is not a whole run of the
+  level (``build/signoff_chan`` and ``build/signoff/rpk_top``);
+- a database, GDS, partition view or partition report differs from the file
+  whose sha256 the sign-off report keeps;
+- a flow view is missing, or its stamp names another database than the one
+  that the sign-off read;
+- any file below is missing;
+- an SDC does not load in OpenSTA as described below.
+
+.. list-table:: Files of each level (LEVEL is ``rpk_chan`` or ``rpk_top``)
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - file
+     - written by
+     - read by the sign-off
+   * - ``LEVEL.gds``
+     - flow, stream of the final DEF (the top's holds the partition's stream)
+     - yes, as the layout for DRC and LVS
+   * - ``LEVEL.lef``
+     - flow, abstract of the final database
+     - ``rpk_chan.lef`` by the top's sign-off, ``rpk_top.lef`` by none
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - flow, timing model of the final database in func_f at SS, TT and FF,
+       on the flow's extraction
+     - ``rpk_chan_*.lib`` by the top's sign-off at each corner,
+       ``rpk_top_*.lib`` by none
+   * - ``LEVEL.v``
+     - sign-off, netlist exported from the final database without physical
+       cells
+     - yes, for gate-level simulation, while its timing reads the database
+       that it was exported from
+   * - ``spef/LEVEL_SS.spef``, ``_TT``, ``_FF``
+     - sign-off, its extraction of the final database
+     - yes, at each corner
+   * - ``sdc/LEVEL_MODE_CORNER.sdc``
+     - sign-off, the constraints in force for its timing of that mode and
+       corner
+     - it is the sign-off's record of what it timed
+   * - ``LEVEL_signoff.json``
+     - sign-off, its report with the verdict, figures and the sha256 of every
+       input
+     - not applicable
+
+The kit has one RC rule deck, so the sign-off extracts once and the three
+SPEF files of a level are identical. The names in them are flat and contain
+``/``, which is why their divider is ``|``.
+
+The sign-off writes a constraint file for every mode and corner, and all nine
+of each level are handed off. Within a mode the three corners differ only in
+the ``-reference_pin`` of the port delays. Each port budget counts from the
+mean clock arrival of its domain, and the sign-off's SDC helper expresses that
+arrival as the clock pin of a register that it chooses at each corner. Note
+that the files give times in ns and capacitances in fF, with no ``set_units``
+line, while the kit's Liberty is in ps, so an OpenSTA session must run
+``set_cmd_units -time ns -capacitance fF`` before ``read_sdc``. The files
+carry the 5% OCV derate, the clock uncertainties and propagated clocks. The
+sign-off also enables recovery, removal and gated-clock checks, which an SDC
+cannot carry.
+
+For every level, mode and corner, ``make handoff-files`` loads the handed-off
+netlist, SDC and SPEF in OpenSTA alone, with the kit's Liberty of that corner
+and, for the top, the kit's register file model and the handed-off partition
+Liberty. No sign-off or project Tcl is read, and any warning after the
+Liberty is read fails the check. On the databases of runs chan-signoff-2 and
+top-signoff-2, every session loaded, and its worst setup and hold slack
+matched the sign-off's to the femtosecond except for hold in shift at the top.
+
+.. list-table:: Worst hold of rpk_top in shift (run top-signoff-2)
    :header-rows: 1
 
-   * - view
-     - content
-   * - GDS
-     - layout of the level, ``rpk_top`` with its partitions
-   * - LEF
-     - abstract with outline, pins, obstructions and ``VDD`` and ``VSS``
-   * - Liberty
-     - timing model of the level at SS, TT and FF
-   * - netlist
-     - Verilog gate netlist of the level, scan included
-   * - SPEF
-     - extracted parasitics of the level
-   * - SDC
-     - the level's constraints for ``func_f``, ``func_r`` and ``shift``, with
-       the shared files of the same folder
+   * - corner
+     - sign-off
+     - OpenSTA on the hand-off
+     - endpoint
+   * - SS
+     - 8.1 ps
+     - 11.4 ps
+     - ``u_apb/apb_prdata[31]`` from ``scan_in[15]``
+   * - FF
+     - 3.6 ps
+     - 4.2 ps
+     - ``scan_out[15]``
+
+The sign-off reads the kit's SEQ Liberty with the ``when`` conditions of the
+ICG cells' arcs removed, and with that copy the session gives its figures
+exactly. The chip should time these pclk chain paths the same way, since the
+kit's files as they stand are up to 3.3 ps optimistic there.
+
+Both Liberty models are written in func_f, where ``scan_en`` and ``scan_in``
+are held at 0, so they carry no scan arcs, and shift must be timed on the
+netlist. The top's Liberty is not usable as a timing model. It holds only the
+clock tree paths of the four PLL pins as far as the mux legs, and setup checks
+of ``rate_sel`` against them, because every data register of the top is
+clocked by a generated clock at a mux output, which the model writer does not
+relate to a pin of the block. When it is written, the flow's SPEF also leaves
+the leaf clock nets of the status table's 256 entries unresolved (STA-1648 and
+STA-1650 in the view logs). The chip must therefore time ``rpk_top`` from its
+netlist, SPEF and SDC, which is how the sign-off timed it.
+
+The kit's register file model is typical only. The sign-off timing of every
+top path that starts or ends at a macro, at every corner, is therefore an
+estimate, and the top's SDC carries a 10% cell derate on
+``fakeregfile_64x64`` in place of the missing corners. Among the worst
+figures of run top-signoff-2, the setup slack of func_f at TT (174.5 ps) and
+at FF (257.8 ps) starts at ``u_mem_ch3_0`` and is an estimate. No data path
+links a port of the top to a macro, so the top's Liberty rests on the model
+only through the macros' pin loads. The partition's files do not depend on
+it.
+
+``make handoff-files`` was run on the present databases, those that runs
+chan-signoff-2 and top-signoff-2 signed off. It refused the top's LEF and
+Liberty in ``build/rpk_top``, whose stamps name an earlier database. Those two
+views were then written from the signed-off database by the flow's abstract
+and view scripts in a separate folder, and the rule passed on them.
+``make handoff`` itself, which rewrites them in place, was not run.
 
 Known limits
 ------------

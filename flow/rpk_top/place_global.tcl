@@ -59,6 +59,39 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144 -corner_avoidance 4
 # only moved the root beside it. So the box is taken from the cone's own
 # cells where the first placement put them. The cone is spread inside it in the
 # placement with timing, and the box grows once if the cone leaves it.
+# The first placement skips the pins, so a held cell first moves to the
+# middle of the terminals that its nets join.
+proc place_at_terminals {inst} {
+  set xs {}
+  set ys {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [lindex [$other getAvgXY] 0]} {
+        lassign [$other getAvgXY] - x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    return
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 - [$master getWidth] / 2)}] \
+                    [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 - [$master getHeight] / 2)}]
+}
+
 proc um_dbu {value} {
   expr {round($value * [$::block getDbUnitsPerMicron])}
 }
@@ -152,6 +185,7 @@ foreach side {north south} {
   set group [$block findGroup ${side}_strip]
   set region [$group getRegion]
   foreach inst [$group getInsts] {
+    place_at_terminals $inst
     $inst setPlacementStatus FIRM
     lappend strip_cells $inst
   }
@@ -205,6 +239,7 @@ puts "tie cells held beside their macros: [llength $ties]"
 set loose {}
 foreach inst [$block getInsts] {
   if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    place_at_terminals $inst
     $inst setPlacementStatus FIRM
     lappend loose $inst
   }
@@ -218,6 +253,7 @@ for {set round 1} {$round <= 2} {incr round} {
   join_fences
   foreach inst [$block getInsts] {
     if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+      place_at_terminals $inst
       $inst setPlacementStatus FIRM
       lappend loose $inst
     }

@@ -57,8 +57,10 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144 -corner_avoidance 4
 # um2 of cell area. Packed to the placement density, their root reached 27
 # pins/um2 and left 1,900 router markers, and a blockage fixed to the die
 # only moved the root beside it. So the box is taken from the cone's own
-# cells where the first placement put them. The cone is spread inside it in the
-# placement with timing, and the box grows once if the cone leaves it.
+# cells where the first placement put them, with a margin, since the
+# placement with timing moved the cone up to 15 um from where the first one
+# put it. A second round from scratch kept so many of its repair buffers
+# that area grew by 84%.
 # The first placement skips the pins, so a held cell first moves to the
 # middle of the terminals that its nets join.
 proc place_at_terminals {inst} {
@@ -171,7 +173,8 @@ proc pin_density {box} {
 }
 
 set cone [lookup_cone]
-set box [cone_box $cone 3.0]
+set lookup_margin 10.0
+set box [cone_box $cone $lookup_margin]
 lassign [pin_density $box] worst over
 puts [format "lookup cone: %d cells in %.1f %.1f %.1f %.1f um, %.1f pins/um2 at most, %d bins over 24" \
   [llength $cone] {*}$box $worst $over]
@@ -248,32 +251,13 @@ puts "other cells outside the fences held: [llength $loose]"
 
 # The detailed placer would take the partial blockage as a full one and
 # empty the box, so it goes before the database is written.
-for {set round 1} {$round <= 2} {incr round} {
-  # buffers that the last round's timing repair kept join their fences, or are held
-  join_fences
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
-      place_at_terminals $inst
-      $inst setPlacementStatus FIRM
-      lappend loose $inst
-    }
-  }
-  set lookup_root [create_blockage -region $box -max_density 70]
-  global_placement -timing_driven -density 0.75
-  odb::dbBlockage_destroy $lookup_root
+set lookup_root [create_blockage -region $box -max_density 70]
+global_placement -timing_driven -density 0.75
+odb::dbBlockage_destroy $lookup_root
+lassign [pin_density $box] worst over
+puts [format "lookup cone spread: in %.1f %.1f %.1f %.1f um, %.1f pins/um2 at most, %d bins over 24" \
+  {*}[cone_box $cone 0.0] $worst $over]
 
-  set spread [cone_box $cone 0.0]
-  lassign [pin_density [cone_box $cone 3.0]] worst over
-  puts [format "lookup cone, round %d: in %.1f %.1f %.1f %.1f um, %.1f pins/um2 at most, %d bins over 24" \
-    $round {*}$spread $worst $over]
-  lassign $box x0 y0 x1 y1
-  lassign $spread u0 v0 u1 v1
-  if {$u0 >= $x0 && $v0 >= $y0 && $u1 <= $x1 && $v1 <= $y1} {
-    break
-  }
-  set box [clip_to_east [list [expr {min($x0, $u0 - 3.0)}] [expr {min($y0, $v0 - 3.0)}] \
-                             [expr {max($x1, $u1 + 3.0)}] [expr {max($y1, $v1 + 3.0)}]]]
-}
 foreach inst [concat $strip_cells $ties $loose] {
   $inst setPlacementStatus PLACED
 }

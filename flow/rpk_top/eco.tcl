@@ -1,18 +1,25 @@
 source flow/common/kit.tcl
 source flow/common/timing.tcl
+source flow/rpk_top/parasitics.tcl
 source flow/rpk_top/settings.tcl
 source flow/rpk_top/tree_settings.tcl
 
-# A session can hold the constraints of one mode only, so each step of the
-# ECO runs in a session of its own. Extraction rewrites the wires and drops
-# the router's patches, so a database that is written again is extracted
-# in a separate session, which leaves a SPEF file beside it.
+# A session holds the constraints of one mode, so the ECO repairs one mode
+# a step, each step in a session of its own on the database that the step
+# before wrote: func_f, func_r, then shift, then the detailed route. Every
+# database is then timed in each mode at SS and FF by a judge session of
+# its own, which fails where the step made a mode worse than its margin and
+# writes the setup slack that the next step's hold repair must leave to
+# that mode. Extraction rewrites the wires and drops the router's patches,
+# so a database is extracted in a separate session, which leaves a SPEF
+# file beside it.
 set step $::env(ECO_STEP)
-if {$step ni {extract func shift route report}} {
-  error "ECO_STEP $step is none of extract, func, shift, route and report"
+set modes {func_f func_r shift}
+if {$step ni [concat extract judge $modes route]} {
+  error "ECO_STEP $step is none of extract, judge, [join $modes {, }] and route"
 }
-set sources {func 5_route shift 5_3_1_eco_func route 5_3_2_eco_shift}
-set targets {func 5_3_1_eco_func shift 5_3_2_eco_shift route 5_3_eco}
+set sources {func_f 5_route func_r 5_3_1_eco_func_f shift 5_3_2_eco_func_r route 5_3_3_eco_shift}
+set targets {func_f 5_3_1_eco_func_f func_r 5_3_2_eco_func_r shift 5_3_3_eco_shift route 5_3_eco}
 set mode_sdcs [list func_f $::env(TOP_SDC_F) func_r $::env(TOP_SDC_R) shift $::env(TOP_SDC_SHIFT)]
 set reports $::env(TOP_DIR)/reports
 file mkdir $reports
@@ -29,10 +36,22 @@ proc extract {spef} {
   write_spef $spef
 }
 
-proc read_parasitics {spef} {
-  foreach corner [dict keys $::repair_corners] {
-    read_spef -corner $corner $spef
+# A repair step leaves the nets that it changed without wires, and those
+# get the global route's estimate until the ECO route. Only the databases
+# that a repair step wrote may hold such nets. Reading the SPEF file drops
+# every estimate that the session held, so the estimate of all nets comes
+# first, for the resizer's later updates, and the nets without wires are
+# estimated again one by one after the file.
+proc read_wires {source {estimate 0}} {
+  set repaired [expr {$source in [lmap mode $::modes {dict get $::targets $mode}]}]
+  if {$repaired || $estimate} {
+    estimate_parasitics -global_routing
   }
+  set unrouted [read_extracted $::env(TOP_DIR)/$source.spef [dict keys $::repair_corners] $repaired]
+  foreach driver $unrouted {
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins_or_ports $driver]]
+  }
+  return $repaired
 }
 
 proc read_mode {mode} {
@@ -134,15 +153,56 @@ proc clear_changed_wires {states pins} {
 # Setup keeps more margin than in the tree's repair, because the router
 # can take a changed net another way than the global route's estimate and
 # cost a path tens of ps. Hold keeps less, since every unchanged net is
-# extracted.
+# extracted. Once routed, the judge holds each mode to the sign-off's
+# margin of zero, and a change of less than 1 ps counts as none.
 set eco_setup_margin 30
 set eco_hold_margin 5
+set judge_tolerance 1.0
 
-# Endpoints short of hold at FF, with their slack, in ps.
+# The judge lists every endpoint with less setup slack than this at SS or
+# FF. An endpoint that a mode does not list has at least this much there.
+set budget_limit 500
+
+# Worst slack in ps by corner and side, and the endpoints' setup slack,
+# from a judge session.
+proc write_slack {file worst endpoints} {
+  set channel [open $file w]
+  dict for {corner sides} $worst {
+    dict for {side slack} $sides {
+      puts $channel [list worst $corner $side [format %.1f $slack]]
+    }
+  }
+  dict for {name slack} $endpoints {
+    puts $channel [list endpoint $name [format %.1f $slack]]
+  }
+  close $channel
+}
+
+proc read_slack {source mode} {
+  set file $::env(TOP_DIR)/$source.$mode.slack
+  if {![file readable $file]} {
+    error "no judgement of $source in $mode ($file)"
+  }
+  set channel [open $file]
+  set slack [dict create worst {} endpoints {}]
+  foreach line [split [read -nonewline $channel] \n] {
+    if {[lindex $line 0] eq "worst"} {
+      lassign $line - corner side value
+      dict set slack worst $corner $side $value
+    } else {
+      lassign $line - name value
+      dict set slack endpoints $name $value
+    }
+  }
+  close $channel
+  return $slack
+}
+
+# Endpoints short of hold in either corner, with their slack, in ps.
 proc hold_misses {} {
   set misses [dict create]
-  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $::eco_hold_margin \
-                  -group_path_count 10000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -scenes [dict keys $::repair_corners] \
+                  -slack_max $::eco_hold_margin -group_path_count 10000 -endpoint_path_count 1] {
     set name [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
     if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
@@ -152,14 +212,25 @@ proc hold_misses {} {
   return $misses
 }
 
-# Hold repair can leave endpoints (RSZ-0064), and the shift step keeps some
-# from it. Each round puts one delay cell ahead of every endpoint still
-# short at FF, provided that the whole fix fits in the setup slack of this
-# mode and in the endpoint's budget from func_f (ps, by pin name), each less
-# the setup margin. The setup cost of the fix is projected from what the
-# endpoint's cells took so far, or three times the hold that is missing
-# before the first cell. An endpoint that cannot close gets no cell.
-# insert_buffer is given both names, since it crashes without them.
+# setup slack at a pin in ps, at most the budget limit, which an
+# unconstrained pin also gets
+proc setup_slack {pin} {
+  set slack [get_property $pin slack_max]
+  expr {[string is double -strict $slack] ? min($slack, $::budget_limit) : $::budget_limit}
+}
+
+# Each round puts one delay cell ahead of every endpoint still short of
+# hold, provided that the whole fix fits in the setup slack of this mode
+# and in the endpoint's budget from the other modes (ps, by pin name), each
+# less the setup margin. A delay cell that drives the endpoint's pin alone
+# delays only the paths to that endpoint, and at SS it costs the same in
+# every mode, so the setup that this mode loses is charged to the other
+# modes' budgets too. The cost is
+# projected from what the endpoint's cells took so far, or three times the
+# hold that is missing before the first cell. An endpoint that cannot close
+# gets no cell. insert_buffer is given both names, since it crashes without
+# them, and the two differ, because the SPEF reader takes a net's nodes
+# for pins of a cell of the same name.
 proc mend_hold {budgets} {
   set cell BUFx2_ASAP7_75t_R
   set first [dict create]
@@ -183,37 +254,38 @@ proc mend_hold {budgets} {
       }
       set cost [expr {($::eco_hold_margin - $slack) * $ratio}]
       set pin [get_pins_or_ports $name]
-      set room [expr {[get_property $pin slack_max] - $::eco_setup_margin}]
+      set budget $::budget_limit
       if {[dict exists $budgets $name]} {
-        set room [expr {min($room, [dict get $budgets $name] - [dict get $spent $name] - $::eco_setup_margin)}]
+        set budget [dict get $budgets $name]
       }
+      set room [expr {min([setup_slack $pin], $budget - [dict get $spent $name]) - $::eco_setup_margin}]
       if {$room < $cost} {
         dict set dropped $name $slack
         continue
       }
-      dict set chosen $name [get_property $pin slack_max]
+      dict set chosen $name [setup_slack $pin]
     }
     if {[dict size $chosen] == 0} {
       break
     }
     dict for {name setup} $chosen {
       insert_buffer -buffer_cell $cell -load_pins [get_pins_or_ports $name] \
-        -buffer_name eco_${::step}_hold -net_name eco_${::step}_hold
+        -buffer_name eco_${::step}_hold -net_name eco_${::step}_hold_net
       incr added
     }
     dict for {name setup} $chosen {
-      dict set spent $name [expr {[dict get $spent $name] + $setup - [get_property [get_pins_or_ports $name] slack_max]}]
+      dict set spent $name [expr {[dict get $spent $name] + $setup - [setup_slack [get_pins_or_ports $name]]}]
     }
     puts "eco $::step: hold round $round, [dict size $chosen] endpoints, $added delay cells in all"
   }
   set left [hold_misses]
-  puts "eco $::step: [dict size $left] endpoints still short of hold at FF, [dict size $dropped] of them for want of setup slack"
+  puts "eco $::step: [dict size $left] endpoints still short of hold, [dict size $dropped] of them for want of setup slack"
 }
 
-if {$step in {func shift}} {
+if {$step in $modes} {
   set source [dict get $sources $step]
   set target [dict get $targets $step]
-  set mode [dict get {func func_f shift shift} $step]
+  set mode $step
   read_top_corners $repair_corners
   read_db $::env(TOP_DIR)/$source.odb
   set_kit_rules
@@ -228,57 +300,36 @@ if {$step in {func shift}} {
   legalize $states
   elapsed "loaded $source"
 
-  # nets without wires keep the global route's estimate
-  estimate_parasitics -global_routing
-  read_parasitics $::env(TOP_DIR)/$source.spef
+  read_wires $source 1
   read_mode $mode
   report_eco "$step before" $reports/eco_${step}_before.rpt
   elapsed "parasitics read"
 
-  # Slew is repaired in both modes, since the scan enable nets are held
-  # constant in func_f and left alone there.
+  # the least setup slack of each endpoint over the other modes
+  set budgets [dict create]
+  foreach other $modes {
+    if {$other eq $mode} {
+      continue
+    }
+    dict for {name slack} [dict get [read_slack $source $other] endpoints] {
+      if {![dict exists $budgets $name] || $slack < [dict get $budgets $name]} {
+        dict set budgets $name $slack
+      }
+    }
+  }
+  puts "eco $step: setup budgets of [dict size $budgets] endpoints from the other modes"
+
+  # Slew is repaired in every mode, since the scan enable nets are held
+  # constant in the functional modes and left alone there. Hold is repaired
+  # by delay cells at the endpoints only, because repair_timing's buffers
+  # can go on any net of a path and slow endpoints of other modes that this
+  # session does not time.
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   elapsed "repair_design"
-  if {$step eq "func"} {
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-    elapsed "setup repair"
-    repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
-    mend_hold {}
-  } else {
-    # A hold fix in shift also delays func_f paths, which this session does
-    # not time. Endpoints that have a func_f budget are kept from
-    # repair_timing, whose buffers can go anywhere on the path, by making
-    # every net of their paths dont_touch. mend_hold then delays them
-    # within that budget.
-    set budgets [dict create]
-    set file [open $::env(TOP_DIR)/$source.setup]
-    foreach line [split [read -nonewline $file] \n] {
-      dict set budgets {*}$line
-    }
-    close $file
-    set kept {}
-    set endpoints 0
-    foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $eco_hold_margin \
-                    -group_path_count 10000 -endpoint_path_count 1] {
-      if {[dict exists $budgets [get_full_name [get_property $path endpoint]]]} {
-        incr endpoints
-        foreach point [get_property $path points] {
-          lappend kept {*}[get_nets -quiet -of_objects [get_property $point pin]]
-        }
-      }
-    }
-    set kept [lsort -unique $kept]
-    puts "eco shift: [dict size $budgets] func_f budgets; $endpoints endpoints and [llength $kept] nets kept from repair_timing"
-    if {[llength $kept] > 0} {
-      set_dont_touch $kept
-    }
-    repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
-    if {[llength $kept] > 0} {
-      unset_dont_touch $kept
-    }
-    mend_hold $budgets
-  }
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  elapsed "setup repair"
+  mend_hold $budgets
   elapsed "hold repair"
 
   legalize $states
@@ -294,26 +345,6 @@ if {$step in {func shift}} {
   global_connect
   check_supplies {VDD VSS}
   report_eco "$step repaired" $reports/eco_${step}_repaired.rpt
-
-  # func_f setup slack at SS of every endpoint within 500 ps, the budget of
-  # the shift step's hold repair
-  if {$step eq "func"} {
-    set budgets [dict create]
-    foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 500 \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-      set name [get_full_name [get_property $path endpoint]]
-      set slack [get_property $path slack]
-      if {![dict exists $budgets $name] || $slack < [dict get $budgets $name]} {
-        dict set budgets $name $slack
-      }
-    }
-    set file [open $::env(TOP_DIR)/$target.setup w]
-    dict for {name slack} $budgets {
-      puts $file [list $name [format %.1f $slack]]
-    }
-    close $file
-    puts "eco func: func_f budgets of [dict size $budgets] endpoints written"
-  }
 
   report_design_area
   write_db $::env(TOP_DIR)/$target.odb
@@ -389,29 +420,89 @@ if {$step eq "extract"} {
   elapsed "extracted $source"
 }
 
-if {$step eq "report"} {
-  set source 5_3_eco
-  if {[info exists ::env(ECO_SOURCE)]} {
-    set source $::env(ECO_SOURCE)
-  }
+# Each mode is judged in a session of its own against the database before
+# the step. A figure fails where it ends below its margin and more than the
+# tolerance below its figure from before, except in a mode whose own repair
+# step is still to come.
+if {$step eq "judge"} {
+  set source $::env(ECO_SOURCE)
   set mode $::env(MODE)
-  set report $reports/eco_$mode.rpt
-  if {$source ne "5_3_eco"} {
-    set report $reports/eco_${mode}_$source.rpt
-  }
+  set report $reports/eco_${source}_$mode.rpt
   read_top_corners $repair_corners
   read_db $::env(TOP_DIR)/$source.odb
   set_kit_rules
-  set spef $::env(TOP_DIR)/${source}_$mode.spef
-  extract $spef
-  read_parasitics $spef
-  file delete $spef
+  set_top_routing
+  set repaired [read_wires $source]
   read_mode $mode
   report_eco "$mode $source" $report
+  elapsed "timed"
+
+  set worst [dict create]
+  foreach corner [dict keys $repair_corners] {
+    set scene [sta::find_scene $corner]
+    dict set worst $corner setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+    dict set worst $corner hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+  }
+  set endpoints [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes [dict keys $repair_corners] -slack_max $budget_limit \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $endpoints $name] || $slack < [dict get $endpoints $name]} {
+      dict set endpoints $name $slack
+    }
+  }
+  write_slack $::env(TOP_DIR)/$source.$mode.slack $worst $endpoints
+  puts "eco judge: setup slack of [dict size $endpoints] endpoints under $budget_limit ps written"
+
+  if {[info exists ::env(ECO_BEFORE)]} {
+    set before [dict get [read_slack $::env(ECO_BEFORE) $mode] worst]
+    set made_by route
+    dict for {name target} $targets {
+      if {$target eq $source} {
+        set made_by $name
+      }
+    }
+    set own_step_later [expr {$made_by in $modes && [lsearch $modes $mode] > [lsearch $modes $made_by]}]
+    set margins {setup 0.0 hold 0.0}
+    if {$repaired} {
+      set margins [list setup $eco_setup_margin hold $eco_hold_margin]
+    }
+    set lines {}
+    set worse {}
+    dict for {corner sides} $worst {
+      dict for {side slack} $sides {
+        set old [dict get $before $corner $side]
+        set margin [dict get $margins $side]
+        set verdict met
+        if {$slack < $margin} {
+          set verdict "not worse"
+          if {$slack < $old - $judge_tolerance} {
+            if {$own_step_later} {
+              set verdict "worse, left to the $mode step"
+            } else {
+              set verdict worse
+              lappend worse "$corner $side"
+            }
+          }
+        }
+        lappend lines [format "%s %s against %s, corner %s %s: %.1f ps before, %.1f ps after, margin %.1f ps, %s" \
+          $mode $source $::env(ECO_BEFORE) $corner $side $old $slack $margin $verdict]
+      }
+    }
+    puts [join $lines \n]
+    set file [open $report a]
+    puts $file [join $lines \n]
+    close $file
+    if {[llength $worse] > 0} {
+      error "the step that wrote $source made $mode worse than its margin: [join $worse {, }]"
+    }
+  }
+
   foreach corner [dict keys $repair_corners] {
     report_checks -scenes $corner -path_delay min_max -group_path_count 1 -format full_clock_expanded \
       -fields {slew cap fanout} -digits 1 >> $report
   }
   report_check_types -max_slew -max_capacitance -violators >> $report
-  elapsed "reported"
+  elapsed "judged"
 }

@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/common/timing.tcl
+source flow/rpk_top/parasitics.tcl
 source flow/common/clock.tcl
 source flow/rpk_top/settings.tcl
 source flow/rpk_top/tree_settings.tcl
@@ -29,9 +30,7 @@ write_verilog -remove_cells $physical $::env(TOP_DIR)/views/$design.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $::env(TOP_DIR)/views/$design.spef
-foreach corner [dict keys $repair_corners] {
-  read_spef -corner $corner $::env(TOP_DIR)/views/$design.spef
-}
+read_extracted $::env(TOP_DIR)/views/$design.spef [dict keys $repair_corners]
 
 set ::clock_tree_built 1
 read_mode_sdc $::env(TOP_SDC_F)

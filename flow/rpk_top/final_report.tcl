@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/common/timing.tcl
+source flow/rpk_top/parasitics.tcl
 source flow/common/clock.tcl
 source flow/rpk_top/settings.tcl
 source flow/rpk_top/tree_settings.tcl
@@ -8,9 +9,7 @@ set mode $::env(MODE)
 read_top_corners $repair_corners
 read_db $::env(TOP_DIR)/final.odb
 set_kit_rules
-foreach corner [dict keys $repair_corners] {
-  read_spef -corner $corner $::env(TOP_DIR)/views/$design.spef
-}
+read_extracted $::env(TOP_DIR)/views/$design.spef [dict keys $repair_corners]
 
 set ::clock_tree_built 1
 set sdc [dict get [list func_f $::env(TOP_SDC_F) func_r $::env(TOP_SDC_R) shift $::env(TOP_SDC_SHIFT)] $mode]

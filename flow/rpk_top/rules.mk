@@ -168,54 +168,72 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 .PHONY: route-top
 route-top: $(TOP)/5_route.odb
 
-# ECO on the routed top, one session a step: repair in func_f, hold repair in
-# shift within the func_f setup budgets, then a detailed route that also works
-# on the main route's markers. A database that is written again is extracted
-# in a session of its own.
+# ECO on the routed top, one session a step: repair in func_f, then in
+# func_r, then in shift, then a detailed route that also works on the main
+# route's markers. Each database is extracted in a session of its own and
+# judged in each mode against the database before it. A judge that fails
+# stops the next step, and every later step reads the setup slack that the
+# judges wrote.
+TOP_MODES := func_f func_r shift
 TOP_ECO_ROUTE_ITERATIONS ?= 6
-TOP_ECO_TCL = flow/rpk_top/eco.tcl $(TOP_TREE_TCL) $(TOP_SDC)
+TOP_ECO_TCL = flow/rpk_top/eco.tcl flow/rpk_top/parasitics.tcl $(TOP_TREE_TCL) $(TOP_SDC)
+TOP_ECO_DBS := 5_route 5_3_1_eco_func_f 5_3_2_eco_func_r 5_3_3_eco_shift 5_3_eco
+top_eco_judged = $(foreach mode,$(TOP_MODES),$(TOP)/$(1).$(mode).slack)
 
-$(TOP)/stamps/eco_func: $(TOP)/5_route.odb $(TOP_ECO_TCL) FORCE
+$(addprefix $(TOP)/stamps/eco_extract_,$(TOP_ECO_DBS)): $(TOP)/stamps/eco_extract_%: $(TOP)/%.odb \
+  flow/rpk_top/eco.tcl flow/rpk_top/parasitics.tcl $(TOP_SETTINGS) FORCE
 	$(call stamp,$(KIT_SETTINGS))
 
-$(TOP)/5_3_1_eco_func.odb: $(TOP)/stamps/eco_func
-	$(call openroad_stage,flow/rpk_top/eco.tcl,$(TOP)/logs/5_3_0_eco_extract.log,ECO_STEP=extract ECO_SOURCE=5_route)
-	$(call openroad_stage,flow/rpk_top/eco.tcl,$(TOP)/logs/5_3_1_eco_func.log,ECO_STEP=func)
+$(addprefix $(TOP)/,$(addsuffix .spef,$(TOP_ECO_DBS))): $(TOP)/%.spef: $(TOP)/stamps/eco_extract_%
+	$(call openroad_stage,flow/rpk_top/eco.tcl,$(TOP)/logs/5_3_extract_$*.log,ECO_STEP=extract ECO_SOURCE=$*)
 
-$(TOP)/stamps/eco_shift: $(TOP)/5_3_1_eco_func.odb $(TOP_ECO_TCL) FORCE
-	$(call stamp,$(KIT_SETTINGS))
+# judge of a database in each mode, against the database named second
+define top_eco_judge
+$(TOP)/stamps/eco_judge_$(1).%: $(TOP)/$(1).odb $(TOP)/$(1).spef $(if $(2),$(TOP)/$(2).%.slack) $(TOP_ECO_TCL) FORCE
+	$$(call stamp,$$(KIT_SETTINGS) $$*)
 
-$(TOP)/5_3_2_eco_shift.odb: $(TOP)/stamps/eco_shift
-	$(call openroad_stage,flow/rpk_top/eco.tcl,$(TOP)/logs/5_3_1_eco_extract.log,ECO_STEP=extract ECO_SOURCE=5_3_1_eco_func)
-	$(call openroad_stage,flow/rpk_top/eco.tcl,$(TOP)/logs/5_3_2_eco_shift.log,ECO_STEP=shift)
+$(TOP)/$(1).%.slack: $(TOP)/stamps/eco_judge_$(1).%
+	$$(call openroad_stage,flow/rpk_top/eco.tcl,$(TOP)/logs/5_3_judge_$(1)_$$*.log,ECO_STEP=judge ECO_SOURCE=$(1) MODE=$$* $(if $(2),ECO_BEFORE=$(2)))
+endef
+$(eval $(call top_eco_judge,5_route,))
+$(eval $(call top_eco_judge,5_3_1_eco_func_f,5_route))
+$(eval $(call top_eco_judge,5_3_2_eco_func_r,5_3_1_eco_func_f))
+$(eval $(call top_eco_judge,5_3_3_eco_shift,5_3_2_eco_func_r))
+$(eval $(call top_eco_judge,5_3_eco,5_route))
 
-$(TOP)/stamps/eco_route: $(TOP)/5_3_2_eco_shift.odb flow/rpk_top/eco.tcl $(TOP_SETTINGS) FORCE
+# repair step of a mode, from its source to its target
+define top_eco_repair
+$(TOP)/stamps/eco_$(1): $(TOP)/$(2).odb $(TOP)/$(2).spef $(call top_eco_judged,$(2)) $(TOP_ECO_TCL) FORCE
+	$$(call stamp,$$(KIT_SETTINGS))
+
+$(TOP)/$(3).odb: $(TOP)/stamps/eco_$(1)
+	$$(call openroad_stage,flow/rpk_top/eco.tcl,$(TOP)/logs/5_3_eco_$(1).log,ECO_STEP=$(1))
+endef
+$(eval $(call top_eco_repair,func_f,5_route,5_3_1_eco_func_f))
+$(eval $(call top_eco_repair,func_r,5_3_1_eco_func_f,5_3_2_eco_func_r))
+$(eval $(call top_eco_repair,shift,5_3_2_eco_func_r,5_3_3_eco_shift))
+
+$(TOP)/stamps/eco_route: $(TOP)/5_3_3_eco_shift.odb $(call top_eco_judged,5_3_3_eco_shift) flow/rpk_top/eco.tcl \
+  flow/rpk_top/parasitics.tcl $(TOP_SETTINGS) FORCE
 	$(call stamp,$(KIT_SETTINGS) $(TOP_ECO_ROUTE_ITERATIONS))
 
-$(TOP)/5_3_eco.odb: THREADS = 8
+$(TOP)/5_3_eco.odb: private THREADS = 8
 $(TOP)/5_3_eco.odb: $(TOP)/stamps/eco_route
-	$(call openroad_stage,flow/rpk_top/eco.tcl,$(TOP)/logs/5_3_3_eco_route.log,ECO_STEP=route ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS))
-
-$(TOP)/stamps/eco_report_%: $(TOP)/5_3_eco.odb $(TOP_ECO_TCL) FORCE
-	$(call stamp,$(KIT_SETTINGS) $*)
-
-$(TOP)/reports/eco_%.rpt: $(TOP)/stamps/eco_report_%
-	$(call openroad_stage,flow/rpk_top/eco.tcl,$(TOP)/logs/5_3_4_eco_report_$*.log,ECO_STEP=report MODE=$*)
+	$(call openroad_stage,flow/rpk_top/eco.tcl,$(TOP)/logs/5_3_eco_route.log,ECO_STEP=route ECO_ROUTE_ITERATIONS=$(TOP_ECO_ROUTE_ITERATIONS))
 
 .PHONY: eco-top
-eco-top: $(addprefix $(TOP)/reports/eco_,func_f.rpt func_r.rpt shift.rpt)
-	@grep -h "corner\|missed" $^
+eco-top: $(call top_eco_judged,5_3_eco)
+	@grep -h "corner\|missed\|before," $(foreach mode,$(TOP_MODES),$(TOP)/reports/eco_5_3_eco_$(mode).rpt)
 
-# final database, netlist and parasitics, then the timing of each mode
-TOP_MODES := func_f func_r shift
-
-$(TOP)/stamps/final: $(TOP)/5_3_eco.odb flow/rpk_top/final.tcl $(TOP_TREE_TCL) FORCE
+# final database, netlist and parasitics, then the timing of each mode, once
+# the ECO's judges have passed
+$(TOP)/stamps/final: $(TOP)/5_3_eco.odb $(call top_eco_judged,5_3_eco) flow/rpk_top/final.tcl flow/rpk_top/parasitics.tcl $(TOP_TREE_TCL) FORCE
 	$(call stamp,$(KIT_SETTINGS))
 
 $(TOP)/final.odb: $(TOP)/stamps/final
 	$(call openroad_stage,flow/rpk_top/final.tcl,$(TOP)/logs/6_final.log)
 
-$(TOP)/stamps/final_%: $(TOP)/final.odb flow/rpk_top/final_report.tcl $(TOP_TREE_TCL) FORCE
+$(TOP)/stamps/final_%: $(TOP)/final.odb flow/rpk_top/final_report.tcl flow/rpk_top/parasitics.tcl $(TOP_TREE_TCL) FORCE
 	$(call stamp,$(KIT_SETTINGS) $*)
 
 $(TOP)/reports/final_%.rpt: $(TOP)/stamps/final_%

@@ -251,9 +251,21 @@ puts "other cells outside the fences held: [llength $loose]"
 
 # The detailed placer would take the partial blockage as a full one and
 # empty the box, so it goes before the database is written.
+# With the top level held, a buffer that the timing repair kept would stay
+# where it was made, so its changes are not kept (nets of 500 um at the
+# west edge); the place stage repairs on the final placement.
 set lookup_root [create_blockage -region $box -max_density 70]
-global_placement -timing_driven -density 0.75
+global_placement -timing_driven -density 0.75 -keep_resize_below_overflow 0.0
 odb::dbBlockage_destroy $lookup_root
+set stray 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] eq "NULL" && [$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    place_at_terminals $inst
+    incr stray
+  }
+}
+join_fences
+puts "cells made in the placement with timing, moved to their terminals: $stray"
 lassign [pin_density $box] worst over
 puts [format "lookup cone spread: in %.1f %.1f %.1f %.1f um, %.1f pins/um2 at most, %d bins over 24" \
   {*}[cone_box $cone 0.0] $worst $over]

@@ -15,11 +15,13 @@ set_top_routing
 read_mode_sdc $::env(TOP_SDC_F)
 set_propagated_clock [all_clocks]
 
-# The trunks and H-trees get M6 and M7 to themselves, which lie nearly
-# empty over the partitions. Every other clock net takes the signal layers:
-# the router counts a net as a clock net when the clocks reach it, so the
-# clocks are cut at each cell that the H-tree drives for the length of the
-# global route.
+# The trunks, the H-trees and the top's own trees down to their leaf
+# buffers get M6 and M7, which lie nearly empty over the partitions. The
+# router counts a net as a clock net when the clocks reach it, so for the
+# length of the global route the clocks are cut at the partition pin
+# buffers, at the macro clock chains and at the leaf buffers, whose nets
+# take the signal layers. Cut at the top's tree root instead, its branches
+# ran as signals and its registers came 210 ps later than estimated.
 set block [ord::get_db_block]
 set htree_cells {^clkbuf_(lclk|mclk)_(mux|rise_\d+|trunk_\d+|part_delay_\d+|centre|half\d|drop\d|column\d|east_\d+|east_drop_\d+)$}
 set htree_nets 0
@@ -30,17 +32,18 @@ foreach inst [$block getInsts] {
   }
   incr htree_nets
   foreach term [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$term isInputSignal] && ![regexp $htree_cells [[$term getInst] getName]]} {
-      lappend htree_loads [[$term getInst] getName]
+    set load [[$term getInst] getName]
+    if {[$term isInputSignal] && ![regexp $htree_cells $load] && ![regexp {^clkbuf_lclk_(east_delay_\d+|root_0)$} $load]} {
+      lappend htree_loads $load
     }
   }
 }
-set pclk_start [$block findInst clkbuf_pclk_delay_1]
-if {$pclk_start eq "NULL"} {
-  set pclk_start [$block findInst clkbuf_pclk_tree_root_0]
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_.*_leaf_\d+$} [$inst getName]]} {
+    lappend htree_loads [$inst getName]
+  }
 }
-lappend htree_loads [$pclk_start getName]
-puts "clock routing: $htree_nets trunk and H-tree nets on $htree_clock_layers, clocks cut at [llength $htree_loads] cells"
+puts "clock routing: $htree_nets trunk and H-tree nets and the top's trees on $htree_clock_layers, clocks cut at [llength $htree_loads] cells"
 set_disable_timing [get_cells $htree_loads]
 set_routing_layers -clock $htree_clock_layers
 

@@ -14,28 +14,26 @@ that holds all 33 `fakeregfile_64x64` macros. The design is described in
 
 **Status: the partition is signed off, the top is not.** `signoff run
 signoff/rpk_chan.toml` gives SIGNOFF PASS (run chan-signoff-2, at 58.3%
-utilization). The top, rebuilt on the frozen RTL with the resized partition
-and the flow changes below, fails its second whole sign-off run (run
-top-signoff-2) with 18 checks passing. Its setup misses by 13.3 ps on two
-endpoints, hold is met in every mode, and the rest of its misses are the
-router's hot spot in the status table's lookup logic, a scan-port netlist
-fault that is fixed in the flow but not yet rebuilt, and IR drop. What
-fails at each level, with its figure, stands in
+utilization). The top's last whole sign-off (run top-signoff-2, commit
+fd64794) failed with 18 checks passing. The top has since been rebuilt on
+commit 4286538 with the fixes below, each made at the cause that a report
+showed. That build has reached global route (run top-cts-3) and a detailed
+route of its placement (run top-route-3). Its sign-off is not yet run, so
+the top's figures in the table still come from top-signoff-2 unless a row
+names a later run. What fails at each level, with its figure, stands in
 [signoff/pending](signoff/pending).
 
-**RTL freeze is declared at commit 12f86d5.** The top's RTL now connects
-the partitions' scan chains to its scan ports, so that only the top's own
-flops are stitched by the flow, and the APB's register index keeps its
-3-bit encoding through synthesis. signoff's lock, design, bench, coverage
-and mutants checks pass on this RTL. Coverage is 99.7% of lines and 99.6%
-of branches at the top (100% and 98.8% in the partition), and CI runs the
-coverage check. A later RTL change needs a reason from a report, a review
-or a failing test. The top's outline at freeze is 388.368 by 252.180 um
-(97,939 um2), given in [runs/top-outline.rst](runs/top-outline.rst).
-
-The partition's figures below come from run chan-signoff-2 on commit
-d0128c8, and the top's from runs top-route-2 and top-signoff-2 on commit
-fd64794 (RTL of commit 12f86d5), with the own checks run on that layout.
+**RTL freeze is declared at commit 12f86d5.** One change has been made
+since, at commit 1bdbb91, with a failing test as its reason: the orphan
+flag left out statuses for lost entries and for free ones while mrst_n is
+asserted, as the status table of the specification requires. The bench's
+errors run fails on the old RTL and passes on the new. signoff's bench,
+coverage and mutants checks were run again on it: both levels pass 12 of
+12 runs, coverage is 99.71% of lines and 99.63% of branches at the top,
+and mutants are 30 of 30 at both levels (the partition's two survivors now
+caught by the reset checks). The top's outline at freeze is 388.368 by
+252.180 um (97,939 um2), given in [runs/top-outline.rst](runs/top-outline.rst),
+and it is a locked goal.
 
 ## Targets and results
 
@@ -46,16 +44,16 @@ fd64794 (RTL of commit 12f86d5), with the own checks run on that layout.
 | insertion delay | under 590 ps through the mux | partition's own: mclk 166 to 190 ps, lclk 196 to 197 ps | flat: lclk 643.9 ps, mclk 658.7 ps at SS (miss) | chan-signoff-2, `make check-insertion` on top-signoff-2 |
 | skew | 80 ps in a partition, 100 ps per domain | 24 ps | flat: lclk 107.5 ps, mclk 122.1 ps at SS (miss); 24.0 ps inside a partition | `make check-insertion` on top-signoff-2 |
 | macro write clock | 0 to 50 ps before its partition's registers | | flat: 17.7 to 32.6 ps early at FF; at SS from 32.6 ps early to 18.7 ps late (miss) | `make check-insertion` on top-signoff-2 |
-| flat timing | no negative slack across the hierarchy | | func_f SS setup -153.0 ps (top to partition, a long wire that the partition's view hides), FF hold -0.6 ps on one macro write pin, shift hold -51.6 ps (miss) | `make check-flat-timing` on top-signoff-2 |
+| flat timing | no negative slack across the hierarchy | | func_f SS setup -153.0 ps (top to partition, a long wire that the partition's view hides), FF hold -0.6 ps on one macro write pin, shift hold -51.6 ps, AXI input hold at FF -9.8 ps with the port budgets (miss) | `make check-flat-timing` on top-signoff-2 |
 | SLVT share | at most 25% per level | 12.4% | 16.0% | `make check-slvt` on chan-signoff-2 and top-signoff-2 |
 | partition utilization | 58% | 58.3% | | `make check-utilization` on chan-signoff-2 |
 | top channels | at most 12 um | | 4.32 to 11.69 um; macro-group gap in a row 28.53 um, reported | `make check-channels` on top-signoff-2 |
-| static IR drop | 3% per rail over both levels (1.0% and 2.0%) | 0.25% | 2.75% on VDD at u_mem_ch6_2, 7.36% on VSS at one cell (miss) | chan-signoff-2, top-signoff-2 |
+| static IR drop | 3% per rail over both levels (0.6% and 2.4%), each macro at its Liberty power plus 1.2 mW | 0.25% | 2.75% on VDD at u_mem_ch6_2, 7.36% on VSS at one cell (miss); a solve of the new grid on those cells 2.14% and 2.09% | chan-signoff-2, top-signoff-2, top-grid-2 |
 | scan shift | every chain shifts | 2 chains, 4,945 flops | 16 chains, but chains 8 to 14 lack the top's lclk flops: 39,608 of 43,838 flops (miss, second scan_out drivers) | `make check-scan` on top-signoff-2 |
 | release latency | at most 6 lclk cycles | | 5 cycles (6 after a long line on the same channel) | `make check-latency` |
 | sustained output | 64 bytes per lclk cycle | | 64.00 in func_f and in func_r | bench `+test=workload`, `+test=workload_r` |
 | rate switch | no pulse under half the faster period, no line lost | | shortest 0.500 ns (lclk), 0.625 ns (mclk); no line lost, duplicated or reordered | `make check-rate` |
-| DRC, LVS | no class beyond a stock block's | 0 markers, clean | 86 DRC markers, 71 LVS shorts, 969 router markers, all in the status table's lookup logic | chan-signoff-2, top-signoff-2 |
+| DRC, LVS | no class beyond a stock block's | 0 markers, clean | 86 DRC markers, 71 LVS shorts, 969 router markers, all in the status table's lookup logic; 14 router markers after the main route of the new placement | chan-signoff-2, top-signoff-2, top-route-3 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass | lines 99.7%, branches 99.6%; mutants pass | chan-signoff-2, top-signoff-2 |
 
 The macros' Liberty is typical only, so every path through a macro carries a
@@ -128,47 +126,38 @@ whole RTL at full size with its testbench, reference model and line
 vectors, frozen; constraints of both levels in all three modes; the
 partition from RTL to GDS, signed off at 58.3% utilization; the top's scan
 chains, joined to the partitions' chains on the top's 16 ports; the top's
-own clock trees, with the macro clocks hung after the trees and their taps
-set from the arrivals; the top to GDS; an ECO stage on the routed top; the
-scan shift, flat timing, insertion and skew, SLVT, utilization, channel and
-shared IR checks; `make signoff` and `make handoff`.
+own clock trees; the top to GDS with an ECO stage on the routed database;
+the scan shift, flat timing with port budgets, insertion and skew, SLVT,
+utilization, channel and shared IR checks; `make signoff` and
+`make handoff`; the integration notes, the interface reference and the
+derivation of the main sizes in the specification.
 
-Changed in the top's flow since run top-signoff-1, each at the cause that a
-report showed (runs top-grid-1, top-route-2 and top-signoff-2):
-- global routing reads the SDC first, so that the tree's nets are routed as
-  clock nets (the router had found none, and detoured the trunk and H-tree
-  up to 2.8 times their length);
-- the clock pins sit at the lane's height behind port buffers, the muxes
-  beside them, and the pclk tree has a delay chain tapped to the top's lclk
-  registers, which took shift hold from -160.2 ps to +4.2 ps;
-- M7 straps every 5.4 um, which took the drop on VDD from 7.67% to 2.75%;
-- the ECO stage repairs setup, hold and slew on the extracted wires and
-  routes on, which took setup from -52.2 ps to -13.3 ps and slew misses
-  to none;
-- after top-signoff-2, the stitcher removes the port buffers that
-  buffer_ports gave the scan outputs (not yet rebuilt).
+Changed since top-signoff-2, each at the cause that a report showed:
+- placement: the lookup cone's blockage is drawn from the cone's own cells
+  after the first global placement, so the cone spreads to 18.9 pins/um2 at
+  most with no 4 um bin over 24 (32.0 and 23 before). A detailed route of
+  that placement left 14 router markers after five passes, against 1,455
+  (runs top-place-3 and top-route-3);
+- clock trees: the trunk and H-tree run along the north partitions' edge,
+  and only they and the top's own trees are clock nets to the global router,
+  on M6 and M7. The partitions' pins came within 0 to 46 ps of their
+  estimate at global route, against up to 187 ps in top-route-2 (run
+  top-cts-3). In shift the mclk pins are tapped to the lclk pins, since the
+  partitions' mclk to lclk crossings hold only within a window of 28.8 ps;
+- the grid: the rows along the partitions' band-side edges are left empty,
+  since their rails could not be reached, and the macro feed has wider M5
+  straps and three M6 pairs over every macro (run top-grid-2);
+- the partition's slow and typical views take their inputs at 40 ps and
+  carry that limit, so the top buffers every long wire into a partition;
+- the ECO judges every mode at SS and FF on each step's extracted wires, and
+  every flow session that reads a SPEF stops on a net without parasitics;
+- the scan stitcher removes the port buffers that buffer_ports gave the
+  scan outputs.
 
-Open, each in signoff/pending with its figure:
-- the scan outputs' second drivers (structure), fixed in the flow and
-  waiting for a rebuild. The scan shift check fails on them too, since
-  chains 8 to 14 then end at the partitions;
-- the router's hot spot in the status table's lookup logic (969 markers,
-  86 DRC markers, 71 LVS shorts). The partial blockage meant to spread it
-  is placed relative to the die, and on this outline the logic gathered
-  just south of it. The blockage should follow the cone's cells after the
-  first global placement;
-- setup in func_f at SS (-13.3 ps, 2 endpoints);
-- the top's static IR drop: 2.75% on VDD against its 2% share at the
-  sign-off's macro power (five times the specification's), and 7.36% on
-  VSS at one spot by the north partitions, not yet traced;
-- flat insertion and lclk skew across the hierarchy. The H-tree's nets in
-  the east half of the lane channel are detoured around the macro band's
-  data buses although they are routed as clock nets, and need a protected
-  path;
-- the top's figures in runs/signoff.csv, recorded from top-signoff-1;
-- flat timing: a top to partition path misses setup by 153 ps, because the
-  partition's input buffer takes 536 ps on the top's long wire, which the
-  partition's timing view does not show, and the top's register clock comes
-  80 ps after the partition's; shift hold misses by 51.6 ps flat while the
-  top's own sign-off reads +4.2 ps; the flat run leaves the port budgets
-  out.
+Open, each in signoff/pending with its figure: the top's whole sign-off on
+the new build, and with it its routing, DRC, LVS, structure, slack and IR
+rows; flat insertion, since the top's own register tree came 30 ps later
+than its estimate and its latest register at 631.5 ps after global route;
+flat timing, whose AXI input hold at FF misses by up to 9.8 ps on
+top-signoff-2's layout once the budgets count from the partitions'
+registers; the top's port-budget check, a limit of the tool.

@@ -4,7 +4,9 @@ PESSAC-RPK design review
 The plan was reviewed against the requirements before design work began. A
 finding was kept only when a concrete case, worked through the plan, showed
 the fault. Findings R1 to R10 come from the first review and S1 to S6 from a
-second reading of the reset and clocking plan. The specification carries
+second reading of the reset and clocking plan. C1 to C6 are faults that a
+test, a flat check or a layout report found during closure, each of which
+changed the design. The specification carries
 every fix below. A later change to the architecture is reviewed in the same
 way and adds its rows here.
 
@@ -155,3 +157,54 @@ and its plusarg, or by the project script or flow run.
      - After ``mrst_n`` the link layer ends outstanding writes with an
        error, and completions in the partitions' FIFOs survive ``lrst_n``.
      - ``+test=mrst``, ``+test=lrst``
+   * - C1
+     - A status for a lost entry, or for a free entry while the top's lclk
+       copy of ``mrst_n`` is asserted, sets the sticky ``orphan`` flag,
+       although such a status can legally pop around an ``mrst_n``.
+     - medium
+     - The flag leaves out statuses for lost entries and for free entries
+       under ``mrst_n``, as the status table lists them (commit 1bdbb91).
+     - ``+test=errors``, which fails the two rows on the RTL before the fix
+   * - C2
+     - In shift both trees run on ``scan_clk``. A partition's crossings from
+       mclk to lclk registers lose hold at FF once its lclk pin comes more
+       than 8.6 ps after its mclk pin, and the top delivered it up to 58 ps
+       late, which only flat timing showed (-51.6 ps).
+     - high
+     - The top's mclk partition chain is tapped to the lclk pins' arrival,
+       the muxes' own difference taken out.
+     - ``make check-flat-timing``, the tree report of run top-cts-3
+   * - C3
+     - A long top wire into a partition input took the partition's input
+       buffer to 536 ps, which the partition's view, characterized at no
+       input slew, did not show (-153.0 ps flat).
+     - high
+     - The partition's slow and typical views take their data inputs at
+       40 ps and carry a 40 ps limit on each, so the top's repair buffers
+       every wire into a partition to it.
+     - ``make check-flat-timing``, the top's repair at placement (run
+       top-place-3)
+   * - C4
+     - The row along a partition's band-side edge has its rail on the
+       partition's edge, where no via reaches it, and a cell there read
+       7.36% of drop on VSS.
+     - high
+     - Those rows are left empty over each partition's width.
+     - run top-grid-2, the sign-off's ir check
+   * - C5
+     - The H-tree shared the lane channel with the read buses, and the
+       router detoured it up to 3.5 times its length (flat insertion
+       643.9 ps against 590).
+     - high
+     - The trunk and H-tree run along the north partitions' edge, with a
+       drop to each column, and only they and the top's own trees take M6
+       and M7 as clock nets in global routing.
+     - run top-cts-3, ``make check-insertion``
+   * - C6
+     - The status lookup's cone gathered beside a blockage fixed to the die,
+       and its root left 969 router markers, 86 DRC markers and 71 shorts.
+     - high
+     - The blockage is drawn from the cone's own cells after the first
+       global placement.
+     - runs top-place-3 and top-route-3, the sign-off's routing, drc and lvs
+       checks

@@ -49,7 +49,16 @@ proc read_wires {source {estimate 0}} {
   }
   set unrouted [read_extracted $::env(TOP_DIR)/$source.spef [dict keys $::repair_corners] $repaired]
   foreach driver $unrouted {
-    est::estimate_parasitic_net [get_nets -of_objects [get_pins_or_ports $driver]]
+    set port [get_ports -quiet $driver]
+    if {[llength $port] > 0} {
+      set net [get_nets -quiet [[driven_net $driver] getName]]
+    } else {
+      set net [get_nets -of_objects [get_pins $driver]]
+    }
+    if {[llength $net] != 1} {
+      error "read_wires: no net found for the unrouted driver $driver"
+    }
+    est::estimate_parasitic_net $net
   }
   return $repaired
 }

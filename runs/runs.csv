@@ -20,4 +20,4 @@ top-signoff-2,rpk_top,signoff,-13.3,-23.3,3.6,0,86,4826,18 checks pass; equiv rt
 top-grid-2,rpk_top,grid,,,,,,,trials on top-signoff-2 cells: partition-edge rows blocked on the band side, M6 offset 5.72 um, macro M5 0.216 um every 1.8 um; IR 2.14% VDD and 2.09% VSS against 2.75% and 7.36% (solve only; sign-off not run on it)
 top-place-3,rpk_top,place,0.1,,,,,,lookup blockage from the cone after the first placement (10 um margin); cone 18.9 pins/um2 at most and 0 bins over 24 (32.0 and 23 before); strips removed and loose cells held for the placement with timing (GPL-0305 four times); repair from -496.1 ps
 top-cts-3,rpk_top,grt,-37.1,-378.4,8.0,0,,,tree along the north partitions edge with drop buffers; H-tree and top trees on M6-M7 to their leaf buffers; partition pins 375.0 to 421.8 ps routed; top lclk registers mean 598.5 and latest 631.5 ps at SS
-top-route-3,rpk_top,route,,,,,14,,main route of the top-place-3 placement (build of commit 2b03eeb): 19666 to 14 markers over five passes against 23153 to 1455 in top-route-2; no cluster left at the lookup cone
+top-route-3,rpk_top,eco,21.9,0,6.4,0,16,,main route of the top-place-3 placement: 14 markers (commit 2b03eeb) and 16 (commit 4286538) after five passes against 1455 in top-route-2; routed func_f SS -126.6 ps; after the ECO func_f step +21.9 ps setup and +6.4 ps hold in every mode (changed nets estimated); ECO route and sign-off not finished

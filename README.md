@@ -17,8 +17,10 @@ signoff/rpk_chan.toml` gives SIGNOFF PASS (run chan-signoff-2, at 58.3%
 utilization). The top's last whole sign-off (run top-signoff-2, commit
 fd64794) failed with 18 checks passing. The top has since been rebuilt on
 commit 4286538 with the fixes below, each made at the cause that a report
-showed. That build has reached global route (run top-cts-3) and a detailed
-route of its placement (run top-route-3). Its sign-off is not yet run, so
+showed. That build has been routed and repaired by the ECO's func_f step, to
++21.9 ps of setup at SS and +6.4 ps of hold at FF in every mode on its
+extracted wires (runs top-cts-3 and top-route-3). Its ECO route, final
+stage and sign-off had not finished when these figures were written, so
 the top's figures in the table still come from top-signoff-2 unless a row
 names a later run. What fails at each level, with its figure, stands in
 [signoff/pending](signoff/pending).

@@ -20,4 +20,6 @@ top-signoff-2,rpk_top,signoff,-13.3,-23.3,3.6,0,86,4826,18 checks pass; equiv rt
 top-grid-2,rpk_top,grid,,,,,,,trials on top-signoff-2 cells: partition-edge rows blocked on the band side, M6 offset 5.72 um, macro M5 0.216 um every 1.8 um; IR 2.14% VDD and 2.09% VSS against 2.75% and 7.36% (solve only; sign-off not run on it)
 top-place-3,rpk_top,place,0.1,,,,,,lookup blockage from the cone after the first placement (10 um margin); cone 18.9 pins/um2 at most and 0 bins over 24 (32.0 and 23 before); strips removed and loose cells held for the placement with timing (GPL-0305 four times); repair from -496.1 ps
 top-cts-3,rpk_top,grt,-37.1,-378.4,8.0,0,,,tree along the north partitions edge with drop buffers; H-tree and top trees on M6-M7 to their leaf buffers; partition pins 375.0 to 421.8 ps routed; top lclk registers mean 598.5 and latest 631.5 ps at SS
-top-route-3,rpk_top,eco,21.9,0,6.4,0,16,,main route of the top-place-3 placement: 14 markers (commit 2b03eeb) and 16 (commit 4286538) after five passes against 1455 in top-route-2; routed func_f SS -126.6 ps; after the ECO func_f step +21.9 ps setup and +6.4 ps hold in every mode (changed nets estimated); ECO route and sign-off not finished
+top-route-3,rpk_top,final,-89.0,-6487.7,4.2,0,1,,main route of the top-place-3 placement: 14 markers (commit 2b03eeb) and 16 (commit 4286538) after five passes against 1455 in top-route-2; routed func_f SS -126.6 ps; ECO func_f step +21.9 ps estimated; ECO route 1 marker; final func_f SS -89.0 ps on the u_read lane_select fan-out, hold +4.2 ps in every mode
+top-signoff-3,rpk_top,signoff,-89.0,-6487.7,4.2,0,0,5244,19 checks pass; structure ir drc pass (rows removed); lvs 1 short; routing 1 short and 10 rail shorts to obstructions; slack electrical clocks on the u_read lane_select fan-out; levels on the partition report predating commit 1bdbb91; IR 2.16%/2.10%; power 263.56 mW; flat skew 42.6/62.5 ps; insertion 639.9/603.4 ps; scan passes
+chan-signoff-3,rpk_chan,signoff,145.8,0,,0,0,3693,SIGNOFF PASS 27 checks on the RTL of commit 1bdbb91 (partition layout unchanged); make check-layout passes, shared IR 2.408% VDD and 2.331% VSS

@@ -81,5 +81,43 @@ the extracted wires with the 1,600 changed nets estimated. The judge of the
 func_f step first stopped on an unrouted net driven by an input port
 (STA-0100), fixed in commit ab78e8e.
 
-Not yet run on this layout when this record was written: the ECO's route,
-the final stage and the sign-off.
+The ECO's func_r and shift steps found nothing to repair beyond six slew
+buffers, and every judge passed. The ECO's route took 16,224, 2,522, 1,958,
+180, 33, 2 and 1 markers over its seven passes.
+
+.. list-table:: Final database, extracted wires, slack in ps
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - func_f
+     - -89.0 (180 endpoints, TNS -6,487.7)
+     - +22.0
+     - +142.8
+     - +4.2
+   * - func_r
+     - +96.5
+     - +22.0
+     - +461.6
+     - +4.2
+   * - shift
+     - +358.9
+     - +22.0
+     - +577.6
+     - +4.2
+
+157 pins stayed over their slew limit, the worst by 67.8 ps. The ECO's
+route cost about 110 ps of setup against the func_f step's figure, on the
+same u_read/lane_select fan-out, whose nets the step had estimated: the
+select net drives 82 to 91 loads per buffer along the lanes, and those
+buffers and wires came back slower once routed. In top-route-2 the route
+after the ECO cost about 44 ps. The final tree report reads the top's lclk
+registers at up to 640.3 ps at SS (597.4 ps on average) and the partition
+pins at 384.8 to 423.1 ps.
+
+Next: rebuild the lane_select fan-out as a placed tree before the route, or
+repair it on routed wires in a second ECO round, and trim the top tree's tap
+on routed wires. The sign-off of this layout is recorded in top-signoff-3.

@@ -14,15 +14,13 @@ that holds all 33 `fakeregfile_64x64` macros. The design is described in
 
 **Status: the partition is signed off, the top is not.** `signoff run
 signoff/rpk_chan.toml` gives SIGNOFF PASS (run chan-signoff-2, at 58.3%
-utilization). The top's last whole sign-off (run top-signoff-2, commit
-fd64794) failed with 18 checks passing. The top has since been rebuilt on
-commit 4286538 with the fixes below, each made at the cause that a report
-showed. That build has been routed and repaired by the ECO's func_f step, to
-+21.9 ps of setup at SS and +6.4 ps of hold at FF in every mode on its
-extracted wires (runs top-cts-3 and top-route-3). Its ECO route, final
-stage and sign-off had not finished when these figures were written, so
-the top's figures in the table still come from top-signoff-2 unless a row
-names a later run. What fails at each level, with its figure, stands in
+utilization, run again on the current RTL as chan-signoff-3). The top,
+rebuilt on commit 4286538 with the ECO of commit ab78e8e, fails its third
+whole sign-off (run top-signoff-3) with 19 checks passing. Structure, IR
+drop and DRC now pass, and LVS is down to one short. Setup misses by
+89.0 ps in func_f at SS on one high-fanout select net, which also leaves
+slew and clock-slew misses. The table's top figures come from that run and
+the own checks on its layout, and what fails at each level stands in
 [signoff/pending](signoff/pending).
 
 **RTL freeze is declared at commit 12f86d5.** One change has been made
@@ -41,22 +39,22 @@ and it is a locked goal.
 
 | target | specification | rpk_chan | rpk_top | run |
 |---|---|---|---|---|
-| setup, SS with 5% OCV | 0 ps or better in func_f, func_r, shift | +145.8, +341.8, +946.8 ps | -13.3 ps (2 endpoints), +89.1, +288.8 ps | chan-signoff-2, top-signoff-2 |
-| hold, FF | 0 ps or better in every mode | +6.1 ps | +4.2 ps in every mode; scan_out[15] output hold +3.6 ps in shift | chan-signoff-2, top-signoff-2 |
-| insertion delay | under 590 ps through the mux | partition's own: mclk 166 to 190 ps, lclk 196 to 197 ps | flat: lclk 643.9 ps, mclk 658.7 ps at SS (miss) | chan-signoff-2, `make check-insertion` on top-signoff-2 |
-| skew | 80 ps in a partition, 100 ps per domain | 24 ps | flat: lclk 107.5 ps, mclk 122.1 ps at SS (miss); 24.0 ps inside a partition | `make check-insertion` on top-signoff-2 |
-| macro write clock | 0 to 50 ps before its partition's registers | | flat: 17.7 to 32.6 ps early at FF; at SS from 32.6 ps early to 18.7 ps late (miss) | `make check-insertion` on top-signoff-2 |
-| flat timing | no negative slack across the hierarchy | | func_f SS setup -153.0 ps (top to partition, a long wire that the partition's view hides), FF hold -0.6 ps on one macro write pin, shift hold -51.6 ps, AXI input hold at FF -9.8 ps with the port budgets (miss) | `make check-flat-timing` on top-signoff-2 |
-| SLVT share | at most 25% per level | 12.4% | 16.0% | `make check-slvt` on chan-signoff-2 and top-signoff-2 |
+| setup, SS with 5% OCV | 0 ps or better in func_f, func_r, shift | +145.8, +341.8, +946.8 ps | -89.0 ps (180 endpoints, the u_read lane_select fan-out), +96.5, +358.9 ps (miss) | chan-signoff-2, top-signoff-3 |
+| hold, FF | 0 ps or better in every mode | +6.1 ps | +4.2 ps in every mode | chan-signoff-2, top-signoff-3 |
+| insertion delay | under 590 ps through the mux | partition's own: mclk 166 to 190 ps, lclk 196 to 197 ps | flat: lclk 639.9 ps at a macro's rclk, mclk 603.4 ps at a macro's wclk, at SS (miss) | chan-signoff-2, `make check-insertion` on top-signoff-3 |
+| skew | 80 ps in a partition, 100 ps per domain | 24 ps | flat: lclk 42.6 ps, mclk 62.5 ps at SS; 24.0 ps inside a partition | `make check-insertion` on top-signoff-3 |
+| macro write clock | 0 to 50 ps before its partition's registers | | flat: 13.7 to 32.3 ps early at FF; at SS from 11.5 ps early to 28.7 ps late (miss) | `make check-insertion` on top-signoff-3 |
+| flat timing | no negative slack across the hierarchy | | func_f SS setup -89.0 ps, FF hold -1.6 ps on 34 macro write pins, AXI input hold -5.6 ps at FF with the port budgets, shift hold -49.5 ps (miss) | `make check-flat-timing` on top-signoff-3 |
+| SLVT share | at most 25% per level | 12.4% | 17.4% | `make check-slvt` on chan-signoff-2 and top-signoff-3 |
 | partition utilization | 58% | 58.3% | | `make check-utilization` on chan-signoff-2 |
 | top channels | at most 12 um | | 4.32 to 11.69 um; macro-group gap in a row 28.53 um, reported | `make check-channels` on top-signoff-2 |
-| static IR drop | 3% per rail over both levels (0.6% and 2.4%), each macro at its Liberty power plus 1.2 mW | 0.25% | 2.75% on VDD at u_mem_ch6_2, 7.36% on VSS at one cell (miss); a solve of the new grid on those cells 2.14% and 2.09% | chan-signoff-2, top-signoff-2, top-grid-2 |
-| scan shift | every chain shifts | 2 chains, 4,945 flops | 16 chains, but chains 8 to 14 lack the top's lclk flops: 39,608 of 43,838 flops (miss, second scan_out drivers) | `make check-scan` on top-signoff-2 |
+| static IR drop | 3% per rail over both levels (0.6% and 2.4%), each macro at its Liberty power plus 1.2 mW | 0.25% | 2.16% on VDD, 2.10% on VSS | chan-signoff-2, top-signoff-3 |
+| scan shift | every chain shifts | 2 chains, 4,945 flops | 16 chains, every scan flop | `make check-scan` on top-signoff-3 |
 | release latency | at most 6 lclk cycles | | 5 cycles (6 after a long line on the same channel) | `make check-latency` |
 | sustained output | 64 bytes per lclk cycle | | 64.00 in func_f and in func_r | bench `+test=workload`, `+test=workload_r` |
 | rate switch | no pulse under half the faster period, no line lost | | shortest 0.500 ns (lclk), 0.625 ns (mclk); no line lost, duplicated or reordered | `make check-rate` |
-| DRC, LVS | no class beyond a stock block's | 0 markers, clean | 86 DRC markers, 71 LVS shorts, 969 router markers, all in the status table's lookup logic; 14 router markers after the main route of the new placement | chan-signoff-2, top-signoff-2, top-route-3 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass | lines 99.7%, branches 99.6%; mutants pass | chan-signoff-2, top-signoff-2 |
+| DRC, LVS | no class beyond a stock block's | 0 markers, clean | DRC passes; 1 LVS short; 1 router short and 10 shorts of M2 rails to partition and macro obstructions (miss) | chan-signoff-2, top-signoff-3 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass | lines 99.71%, branches 99.63%; mutants 30 of 30 | chan-signoff-2, top-signoff-3 |
 
 The macros' Liberty is typical only, so every path through a macro carries a
 10% derate and is an estimate.
@@ -156,10 +154,18 @@ Changed since top-signoff-2, each at the cause that a report showed:
 - the scan stitcher removes the port buffers that buffer_ports gave the
   scan outputs.
 
-Open, each in signoff/pending with its figure: the top's whole sign-off on
-the new build, and with it its routing, DRC, LVS, structure, slack and IR
-rows; flat insertion, since the top's own register tree came 30 ps later
-than its estimate and its latest register at 631.5 ps after global route;
-flat timing, whose AXI input hold at FF misses by up to 9.8 ps on
-top-signoff-2's layout once the budgets count from the partitions'
-registers; the top's port-budget check, a limit of the tool.
+Open, each in signoff/pending with its figure (run top-signoff-3):
+- setup in func_f at SS (-89.0 ps), with 98 pins over the slew limit and 5
+  clock pins over the clock slew limit, all on the u_read lane_select
+  fan-out, which the ECO's route slowed by about 110 ps;
+- one LVS and router short left by the ECO's route, and 10 shorts of the M2
+  rails to the partitions' and the order macro's obstructions, which were
+  already in top-signoff-2;
+- flat insertion (639.9 ps on lclk, 603.4 ps on mclk) and macro write
+  clocks up to 28.7 ps late, at the macro clock chains and the top's
+  register tree, whose taps are set on estimated wires;
+- flat shift hold (-49.5 ps), since the routed lclk H-tree came 48 ps
+  behind the mclk H-tree, and flat AXI input hold at FF (-5.6 ps), which
+  needs the tree's OCV in the top's AXI hold budgets;
+- the top's port-budget check, a limit of the tool, for which the flat
+  timing check stands in; the top's record, until a whole run passes.

@@ -66,9 +66,27 @@ set_routing_layers -clock $htree_clock_layers
 # the signal layers although its M6 is not. The top's lclk registers then
 # came at 772.3 ps on average at SS; with the tree's nets routed first, at
 # 554.8 ps (trials of run top-groute-1).
+#
+# The channel macros' clock chains and the partition pin buffers' nets
+# hang below the cut, so they take the signal layers, and they are routed
+# first too. Routed among the signals, the last net of column 2's macro
+# chains ran 224.0 um of guide over a 57.8 um span (lclk_mem2_delay_4) and
+# 162.4 over 57.3 (mclk_mem2_delay_3), and those macros' write clocks came
+# 61.5 to 74.5 ps after the partition registers that launch their data
+# (top-signoff-4), where the tree aims at 25 ps before them.
+set chain_cells {^clkbuf_(lclk|mclk)_(mem\d_delay_\d+|mem\d_\d|chan\d)$}
+set chain_nets 0
 set tree_nets [lmap inst [$block getInsts] {
-  expr {[regexp $htree_cells [$inst getName]] ? [[$inst findITerm Y] getNet] : [continue]}
+  if {[regexp $chain_cells [$inst getName]]} {
+    incr chain_nets
+  } elseif {![regexp $htree_cells [$inst getName]]} {
+    continue
+  }
+  [$inst findITerm Y] getNet
 }]
+if {$chain_nets == 0} {
+  error "clock routing: no macro chain or partition pin buffer found"
+}
 set tree_names [dict create]
 foreach net $tree_nets {
   dict set tree_names [$net getName] 1
@@ -91,10 +109,10 @@ if {$tree_markers > 0} {
   error "clock routing: the tree's own route left $tree_markers markers"
 }
 set unrouted [lmap net $tree_nets {expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]}}]
-if {[llength $unrouted] > 0 || [llength $tree_nets] != $htree_nets} {
-  error "clock routing: [llength $tree_nets] tree nets of $htree_nets, without wires: [join $unrouted {, }]"
+if {[llength $unrouted] > 0 || [llength $tree_nets] != $htree_nets + $chain_nets} {
+  error "clock routing: [llength $tree_nets] tree nets of [expr {$htree_nets + $chain_nets}], without wires: [join $unrouted {, }]"
 }
-puts "clock routing: [llength $tree_nets] tree nets routed ahead of [llength $others] others"
+puts "clock routing: [llength $tree_nets] tree nets, $chain_nets of them macro chain and partition pin nets, routed ahead of [llength $others] others"
 
 # Each tree net's guides against its span. The global route below does not
 # touch them.

@@ -168,7 +168,7 @@ TOP_ROUTE_ITERATIONS ?= 4
 $(TOP)/stamps/route: $(TOP)/5_1_grt.odb flow/rpk_top/route.tcl $(TOP_SETTINGS) FORCE
 	$(call stamp,$(KIT_SETTINGS) $(TOP_ROUTE_ITERATIONS))
 
-$(TOP)/5_route.odb: THREADS = 8
+$(TOP)/5_route.odb: private THREADS = 8
 $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call openroad_stage,flow/rpk_top/route.tcl,$(TOP)/logs/5_2_route.log,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 

@@ -74,7 +74,7 @@ set_routing_layers -clock $htree_clock_layers
 # 162.4 over 57.3 (mclk_mem2_delay_3), and those macros' write clocks came
 # 61.5 to 74.5 ps after the partition registers that launch their data
 # (top-signoff-4), where the tree aims at 25 ps before them.
-set chain_cells {^clkbuf_(lclk|mclk)_(mem\d_delay_\d+|mem\d_\d|chan\d)$}
+set chain_cells {^clkbuf_(lclk|mclk)_(mem\d_(delay_\d+|\d|feed)|chan\d)$}
 set chain_nets 0
 set tree_nets [lmap inst [$block getInsts] {
   if {[regexp $chain_cells [$inst getName]]} {

@@ -331,8 +331,8 @@ set halves [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] \
 # Each clock runs from the mux along the lane channel to the die centre,
 # then through a delay chain and an H-tree to a node under each pair of
 # partitions, with a buffer beside each partition pin. The channel macros
-# hang on the same node through a delay chain of their own, one driver in
-# each pin channel.
+# hang on the same node through a delay chain of their own and a feed
+# buffer, with one driver in each pin channel.
 set partition_pins {}
 set macro_chains {}
 foreach clock {lclk mclk} offset {-0.8 0.8} macro_pin {rclk wclk} {
@@ -359,10 +359,12 @@ foreach clock {lclk mclk} offset {-0.8 0.8} macro_pin {rclk wclk} {
         dict lappend partition_pins $clock $term
 
         set chain [delay_chain ${clock}_mem${n}_delay $node $column_x [expr {$y + $side * [um 2.5]}]]
+        set feed [buffer_at $clock_tree_cells_macro_feed ${clock}_mem${n}_feed [lindex $chain end] \
+          $column_x [expr {$y + $side * [um 2.5]}]]
         foreach pair {{0 1} {2 3}} {
           set terms [lmap m $pair {pin_of u_mem_ch${n}_$m/u_macro $macro_pin}]
           set points [lmap term $terms {pin_xy $term}]
-          set driver [buffer_at $clock_tree_cells_macro ${clock}_mem${n}_[lindex $pair 0] [lindex $chain end] \
+          set driver [buffer_at $clock_tree_cells_macro ${clock}_mem${n}_[lindex $pair 0] $feed \
             [expr {([lindex $points 0 0] + [lindex $points 1 0]) / 2}] \
             [expr {([lindex $points 0 1] + [lindex $points 1 1]) / 2}]]
           foreach term $terms {

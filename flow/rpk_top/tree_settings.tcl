@@ -18,9 +18,19 @@ set clock_tree_cells {
 }
 set clock_tree_cells_mux BUFx24_ASAP7_75t_SL
 set clock_tree_cells_trunk BUFx24_ASAP7_75t_SL
-set clock_tree_cells_node BUFx16f_ASAP7_75t_SL
+# The nodes of the H-tree drive its longest wires: on BUFx16f the centre
+# took 54.5 ps to the halves at SS (top-signoff-4), and the partitions'
+# registers came at 577.6 ps, which leaves the top's latest registers over
+# the 590 ps limit. The nodes take the trunk's BUFx24.
+set clock_tree_cells_node BUFx24_ASAP7_75t_SL
 set clock_tree_cells_partition BUFx12_ASAP7_75t_SL
-set clock_tree_cells_macro BUFx4_ASAP7_75t_SL
+# A macro clock pin is 25 fF, and a BUFx4 that drove two of them behind a
+# BUFx2's 57 um wire took 98 to 149 ps at SS (top-signoff-4), the most
+# wire-sensitive stage of the tree. Each macro chain now ends in a BUFx12f
+# feed beside its column node, and the two drivers in the pin channels are
+# BUFx12f.
+set clock_tree_cells_macro BUFx12f_ASAP7_75t_SL
+set clock_tree_cells_macro_feed BUFx12f_ASAP7_75t_SL
 set clock_tree_cells_delay BUFx2_ASAP7_75t_L
 set clock_tree_cells_port BUFx6f_ASAP7_75t_SL
 set clock_mux_cells {

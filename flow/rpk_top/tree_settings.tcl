@@ -18,11 +18,10 @@ set clock_tree_cells {
 }
 set clock_tree_cells_mux BUFx24_ASAP7_75t_SL
 set clock_tree_cells_trunk BUFx24_ASAP7_75t_SL
-# The nodes of the H-tree drive its longest wires: on BUFx16f the centre
-# took 54.5 ps to the halves at SS (top-signoff-4), and the partitions'
-# registers came at 577.6 ps, which leaves the top's latest registers over
-# the 590 ps limit. The nodes take the trunk's BUFx24.
-set clock_tree_cells_node BUFx24_ASAP7_75t_SL
+# The nodes of the H-tree stay on BUFx16f: on BUFx24 the partitions'
+# pins came 15 ps later at the tree stage (391 against 376 ps at SS), the
+# larger input loading the trunk's long wires more than the drive gained.
+set clock_tree_cells_node BUFx16f_ASAP7_75t_SL
 set clock_tree_cells_partition BUFx12_ASAP7_75t_SL
 # A macro clock pin is 25 fF, and a BUFx4 that drove two of them behind a
 # BUFx2's 57 um wire took 98 to 149 ps at SS (top-signoff-4), the most
@@ -54,10 +53,12 @@ set tap_rounds 3
 set partition_insertion {lclk 196.5 mclk 182.7}
 set macro_clock_early 25.0
 
-# The top's registers spread over 40 ps, so they aim half a delay cell
-# before the partitions' registers, which keeps their latest under the
-# insertion limit.
-set top_register_early 12.5
+# The top's registers spread over 40 ps, with a tail of gated registers
+# 25 ps after their mean on the final layout (u_status's class registers at
+# 599.1 ps against a mean of 573.7 ps at SS, with the partitions' lclk
+# registers at 577.6 ps, top-signoff-4). They aim a whole delay cell before
+# the partitions' registers, so that the tail stays under the 590 ps limit.
+set top_register_early 25.0
 
 # In shift both trees run on scan_clk, and a partition's crossings between
 # them hold at FF only while its lclk pin comes between 20.2 ps before and

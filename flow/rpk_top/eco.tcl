@@ -18,8 +18,32 @@ set modes {func_f func_r shift}
 if {$step ni [concat extract judge $modes route]} {
   error "ECO_STEP $step is none of extract, judge, [join $modes {, }] and route"
 }
-set sources {func_f 5_route func_r 5_3_1_eco_func_f shift 5_3_2_eco_func_r route 5_3_3_eco_shift}
-set targets {func_f 5_3_1_eco_func_f func_r 5_3_2_eco_func_r shift 5_3_3_eco_shift route 5_3_eco}
+# Two rounds, each of the three repair steps and a route. The first
+# repairs the routed database, on the changed nets' estimates; the second
+# repairs what the first round's route left, on its extracted wires.
+set round_targets {
+  1 {func_f 5_3_1_eco_func_f func_r 5_3_2_eco_func_r shift 5_3_3_eco_shift route 5_3_eco}
+  2 {func_f 5_4_1_eco_func_f func_r 5_4_2_eco_func_r shift 5_4_3_eco_shift route 5_4_eco}
+}
+set round_starts {1 5_route 2 5_3_eco}
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {![dict exists $round_targets $round]} {
+  error "ECO_ROUND $round is none of [join [dict keys $round_targets] {, }]"
+}
+set targets [dict get $round_targets $round]
+set sources [dict create]
+set previous [dict get $round_starts $round]
+foreach name [concat $modes route] {
+  dict set sources $name $previous
+  set previous [dict get $targets $name]
+}
+# the databases that a repair step wrote, in either round, by the step
+set repair_targets [dict create]
+dict for {number names} $round_targets {
+  foreach mode $modes {
+    dict set repair_targets [dict get $names $mode] $mode
+  }
+}
 set mode_sdcs [list func_f $::env(TOP_SDC_F) func_r $::env(TOP_SDC_R) shift $::env(TOP_SDC_SHIFT)]
 set reports $::env(TOP_DIR)/reports
 file mkdir $reports
@@ -43,7 +67,7 @@ proc extract {spef} {
 # first, for the resizer's later updates, and the nets without wires are
 # estimated again one by one after the file.
 proc read_wires {source {estimate 0}} {
-  set repaired [expr {$source in [lmap mode $::modes {dict get $::targets $mode}]}]
+  set repaired [dict exists $::repair_targets $source]
   if {$repaired || $estimate} {
     estimate_parasitics -global_routing
   }
@@ -414,51 +438,105 @@ if {$step eq "route"} {
   set block [ord::get_db_block]
   file mkdir $::env(TOP_DIR)/logs
 
-  # The router can stop on an untouched net whose pin lost its access point
-  # (DRT-1231). Those nets lose their wires too, and the route starts again.
-  set attempt 1
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {
+  # The repair steps leave the nets that they changed without wires. The
+  # ECO route of top-route-5 routed only those, around every other net's
+  # wires, and stood at 774 markers from its fifth pass on, where the south
+  # and lane channels open into the east end (x 360 to 380 um). With the
+  # wires of every signal net east of 10 um short of the partitions' east
+  # edge taken off as well, and routed again from their guides, the same
+  # database routed to no marker in eight passes (31 min on 7 threads),
+  # and setup came out 12.4 ps better (trial of build 6). Clock nets keep
+  # their wires, so the tree's arrivals stay as the repair timed them.
+  set unrouted [lmap net [$block getNets] {
+    expr {[$net getSigType] eq "SIGNAL" && ![$net isSpecial] && [$net getWire] eq "NULL"
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 ? $net : [continue]}
+  }]
+  if {[llength $unrouted] == 0} {
+    puts "eco route: no net without wires, nothing to route"
+  } else {
+    set partition_east 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match u_chan* [$inst getName]]} {
+        set partition_east [expr {max($partition_east, [[$inst getBBox] xMax])}]
+      }
+    }
+    if {$partition_east == 0} {
+      error "eco route: no partition found"
+    }
+    set east_from [expr {$partition_east - 10 * [$block getDbUnitsPerMicron]}]
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set east 0
+      foreach term [$net getITerms] {
+        if {[[$term getBBox] xMax] >= $east_from} {
+          set east 1
+          break
+        }
+      }
+      foreach term [$net getBTerms] {
+        if {[[$term getBBox] xMax] >= $east_from} {
+          set east 1
+          break
+        }
+      }
+      if {$east} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts [format "eco route: %d nets without wires; wires of %d more signal nets east of x %.2f um taken off" \
+      [llength $unrouted] $cleared [expr {$east_from / double([$block getDbUnitsPerMicron])}]]
+
+    # The router can stop on an untouched net whose pin lost its access
+    # point (DRT-1231). Those nets lose their wires too, and the route
+    # starts again.
+    set attempt 1
+    while 1 {
+      utl::teeStringBegin
+      set failed [catch {
+        detailed_route \
+          -output_drc $reports/eco_route_drc.rpt \
+          -output_maze $::env(TOP_DIR)/logs/eco_route_maze.log \
+          -droute_end_iter $iterations \
+          -verbose 1
+      } message]
+      set log [utl::teeStringEnd]
+      if {!$failed} {
+        break
+      }
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+      if {[llength $pins] == 0 || $attempt >= 3} {
+        error "detailed route: $message"
+      }
+      foreach {match pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco route: [$net getName] rerouted for $pin"
+      }
+      incr attempt
+    }
+    puts "eco route: [drt::detailed_route_num_drvs] markers left after pass $iterations"
+    elapsed "detailed route"
+
+    # top-signoff-3 kept the one short that the ECO route left after its
+    # last pass (VDD to u_status/net18395 on M3). The router works on from
+    # its own result, so markers that are left get further passes.
+    for {set further 1} {$further <= 2 && [drt::detailed_route_num_drvs] > 0} {incr further} {
       detailed_route \
-        -output_drc $reports/eco_route_drc.rpt \
-        -output_maze $::env(TOP_DIR)/logs/eco_route_maze.log \
+        -output_drc $reports/eco_route_drc_$further.rpt \
+        -output_maze $::env(TOP_DIR)/logs/eco_route_maze_$further.log \
         -droute_end_iter $iterations \
         -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
+      puts "eco route: [drt::detailed_route_num_drvs] markers left after round $further of further passes"
+      elapsed "further detailed route $further"
     }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {[llength $pins] == 0 || $attempt >= 3} {
-      error "detailed route: $message"
-    }
-    foreach {match pin} $pins {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco route: [$net getName] rerouted for $pin"
-    }
-    incr attempt
-  }
-  puts "eco route: [drt::detailed_route_num_drvs] markers left after pass $iterations"
-  elapsed "detailed route"
-
-  # top-signoff-3 kept the one short that the ECO route left after its
-  # last pass (VDD to u_status/net18395 on M3). The router works on from
-  # its own result, so markers that are left get further passes.
-  for {set round 1} {$round <= 2 && [drt::detailed_route_num_drvs] > 0} {incr round} {
-    detailed_route \
-      -output_drc $reports/eco_route_drc_$round.rpt \
-      -output_maze $::env(TOP_DIR)/logs/eco_route_maze_$round.log \
-      -droute_end_iter $iterations \
-      -verbose 1
-    puts "eco route: [drt::detailed_route_num_drvs] markers left after round $round of further passes"
-    elapsed "further detailed route $round"
   }
 
   check_antennas -report_file $reports/eco_antennas.rpt
@@ -525,10 +603,8 @@ if {$step eq "judge"} {
   if {[info exists ::env(ECO_BEFORE)]} {
     set before [dict get [read_slack $::env(ECO_BEFORE) $mode] worst]
     set made_by route
-    dict for {name target} $targets {
-      if {$target eq $source} {
-        set made_by $name
-      }
+    if {[dict exists $repair_targets $source]} {
+      set made_by [dict get $repair_targets $source]
     }
     set own_step_later [expr {$made_by in $modes && [lsearch $modes $mode] > [lsearch $modes $made_by]}]
     set margins {setup 0.0 hold 0.0}

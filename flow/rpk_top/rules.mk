@@ -232,7 +232,7 @@ $(eval $(call top_eco_repair,shift,5_4_2_eco_func_r,5_4_3_eco_shift,2))
 # route step of a round, on eight threads
 define top_eco_route
 $(TOP)/stamps/eco$(3)_route: $(TOP)/$(1).odb $(call top_eco_judged,$(1)) flow/rpk_top/eco.tcl \
-  flow/rpk_top/parasitics.tcl $(TOP_SETTINGS) FORCE
+  flow/rpk_top/eco_route.tcl flow/rpk_top/parasitics.tcl $(TOP_SETTINGS) FORCE
 	$$(call stamp,$$(KIT_SETTINGS) $$(TOP_ECO_ROUTE_ITERATIONS) $(3))
 
 $(TOP)/$(2).odb: private THREADS = 8

@@ -819,8 +819,10 @@ partition's (root, branches, one gate stage with a buffer for each group of
 continuation from the centre through a delay chain of its own. The order
 macro's clocks share a leaf with the flops around its pins. Each
 partition's channel macros hang on its column node through a delay chain of
-their own, and a macro clock is driven by one BUFx4 in each pin channel, for
-the two macros facing it. In shift every tree runs on ``scan_clk`` and the
+their own and a BUFx12f feed beside the node, and a macro clock is driven by
+one BUFx12f in each pin channel, for the two macros facing it. A macro clock
+pin is 25 fF: a BUFx4 there, behind a BUFx2's 57 um wire, took 98 to 149 ps
+at SS in top-signoff-4. In shift every tree runs on ``scan_clk`` and the
 APB's pclk registers launch into the top's lclk registers, so the pclk tree
 has a delay chain of its own ahead of its root. The delay chains are BUFx2
 cells of about 25 ps each, built long and then tapped once the arrivals are
@@ -863,7 +865,7 @@ insertion, and the taps aim the other sinks at them.
    * - sinks
      - mean arrival
    * - the top's lclk registers
-     - 12.5 ps before the partitions' lclk registers
+     - 25 ps before the partitions' lclk registers
    * - a channel macro's write clock
      - 25 ps before the mclk registers of its partition, which launch its
        write data, the middle of the 0 to 50 ps window
@@ -872,10 +874,13 @@ insertion, and the taps aim the other sinks at them.
 
 On lclk, whichever of the top's registers and the partitions comes later
 keeps its chain at no delay, and the other is tapped to meet it. The top's
-registers aim half a delay cell early because they spread over about 40 ps,
+registers aim a whole delay cell early because they spread over about 40 ps,
 with a tail of late ones. In run top-cts-1 they spread over 41.6 ps and
 their latest came 27.4 ps after the partitions' registers (568.3 against
-about 540.9 ps), with the order macro's clocks 29.8 ps after. The lclk
+about 540.9 ps), with the order macro's clocks 29.8 ps after. On
+top-signoff-4's layout, with half a delay cell, their tail of gated
+registers came 25 ps after their mean (599.1 against 573.7 ps at SS) and
+over the 590 ps limit. The lclk
 budget therefore keeps 30 ps above the partitions' registers. On mclk
 the latest sinks are the partitions' own registers, since the top has no
 mclk register and the macros' write clocks come 25 ps earlier.

@@ -31,3 +31,4 @@ top-groute-1,rpk_top,grt,-10.1,-35.3,7.9,0,,,tree nets routed alone globally and
 chan-signoff-4,rpk_chan,signoff,143.9,0,0.3,0,0,3700,SIGNOFF PASS 27 checks; shift clocks per pin with 70 ps of hold uncertainty between them (commit 3ee02a9); 90 hold buffers; shift hold +0.3 ps at FF
 top-route-5,rpk_top,final,-57.1,-963.2,5.5,0,774,,build of commit 6cbd08c on chan-signoff-4: tree routed first; grt -8.8 ps; main route 40 markers; ECO estimate +29.1 ps; ECO route stalled at 774 markers at the east end's channel mouths (x 360-380 um); final func_f SS -57.1 ps on 31 endpoints; a trial keeping Vt swaps' wires (commit d90047c) ended at 1343 markers and was reverted
 top-signoff-4,rpk_top,signoff,-57.1,-963.2,5.5,0,0,5363,SIGNOFF FAIL with 22 checks passing, drc among them; lvs clocks routing levels find nothing (pending rows removed); slack electrical open; sdc open as a tool limit on the AXI budgets only; flat hold -11.0 ps on column 2's macro write pins; insertion 673.5/604.4 ps; partition shift hold passes
+top-eco-1,rpk_top,eco,-29.6,-368.9,5.5,,0,,ECO route trials on top-route-5 after its repair steps: east-end wires taken off routed to 0 markers in 8 passes (-44.7 ps) where the committed route stalled at 774 (-57.1); a second repair round on those wires estimated +32.3 and routed to -29.6 (east end again) or -39.7 ps (changed nets only); the estimate lost 62 to 74 ps on every route

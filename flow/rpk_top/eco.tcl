@@ -228,14 +228,16 @@ set eco_setup_margin 30
 set eco_hold_margin 5
 set judge_tolerance 1.0
 
-# The setup repair aims at the margin in the first round. Its estimate of
-# the nets that it changes came out 62 to 74 ps over the routed figure in
-# three routes of build 6's first and second rounds (func_f at SS: +29.1
-# against -44.7 and -46.1 ps, +32.3 against -29.6 and -39.7 ps), mostly on
-# long u_status nets whose end cells were resized and whose detoured wires
-# the placement estimate leaves out. The second round, the last, aims
-# that much higher.
-set eco_setup_target [dict get {1 30 2 100} $round]
+# The setup repair aims at the margin in both rounds. Its estimate of the
+# nets that it changes came out 62 to 74 ps over the routed figure in three
+# routes of build 6's first and second rounds (func_f at SS: +29.1 against
+# -44.7 and -46.1 ps, +32.3 against -29.6 and -39.7 ps), mostly on long
+# u_status nets whose end cells were resized and whose detoured wires the
+# placement estimate leaves out. A second round aimed at 100 ps instead
+# worked on 689 endpoints in place of 105, changed 1,278 cells in place of
+# 128 and ended at +22.3 ps on the estimate, in place of +32.3 (trial of
+# run top-eco-1), so both rounds aim at the margin.
+set eco_setup_target [dict get {1 30 2 30} $round]
 
 # The judge lists every endpoint with less setup slack than this at SS or
 # FF. An endpoint that a mode does not list has at least this much there.

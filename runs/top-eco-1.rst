@@ -86,7 +86,12 @@ Diagnosis
   such a net, the net loses its extracted wires and is estimated from
   placement, without the detour that the router then takes again.
 - D routed clean as well, with 375 nets to route, where the committed route
-  stalled with 768. Routing the changed nets alone keeps the wires that the
+  stalled with 768.
+- A second round aimed at 100 ps in place of 30 (to cover what the estimate
+  loses) worked on 689 endpoints in place of 105, changed 1,278 cells (986
+  of them swapped to another Vt) in place of 128, left 2,495 nets without
+  wires, and ended at +22.3 ps on its estimate with RSZ-0062, in place of
+  +32.3 ps. It was stopped before its route. Routing the changed nets alone keeps the wires that the
   repair timed, but the changed nets themselves lost as much as in C.
 
 Changes made from it
@@ -97,6 +102,6 @@ Changes made from it
   alone first and falls back on that only if markers are left (commit
   46e3bd0, route step in flow/rpk_top/eco_route.tcl).
 - A second round of the three repair steps and the route works on the first
-  round's extracted wires (commit d7619f8), and aims its setup repair at
-  100 ps, the first round's 30 ps plus the 62 to 74 ps that the estimate
-  was seen to lose (commit b9fc341).
+  round's extracted wires (commit d7619f8). It was set to aim at 100 ps
+  (commit b9fc341) and set back to the 30 ps margin after the trial above
+  (commit 543566c).

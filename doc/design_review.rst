@@ -252,3 +252,24 @@ and its plusarg, or by the project script or flow run.
        own and put 70 ps of hold uncertainty between them.
      - runs top-shift-1 and chan-signoff-4; ``make check-flat-timing`` on
        the top built with that partition
+   * - C11
+     - A channel macro's clock pin is 25 fF, and each pair was driven by a
+       BUFx4 behind a BUFx2's 57 um wire, routed among the signals: column
+       2's chain ends were detoured to four times their span, and its write
+       clocks came 61.5 to 74.5 ps after the partition registers that
+       launch their data at SS.
+     - high
+     - Each macro chain ends in a BUFx12f feed with BUFx12f drivers, and the
+       chains and the partition pin buffers' nets are routed with the
+       tree, ahead of the signals.
+     - run top-route-6; ``make check-insertion`` on its layout
+   * - C12
+     - The ECO's route kept every unchanged net's wires and, in the east
+       end's congestion, stood at 774 markers from its fifth pass on; the
+       repair's estimate of the nets that it changed came out 62 to 74 ps
+       over the routed figure.
+     - high
+     - The ECO route takes the east end's wires off and routes it again
+       from the guides where many nets changed, and a second round of
+       repair works on the first round's extracted wires.
+     - runs top-eco-1 and top-route-6

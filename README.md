@@ -25,9 +25,13 @@ them, which are now removed. The ECO's route stalled at 774 markers where
 the channels open into the east end, which cost the ECO's repair about
 86 ps. The table's top figures come from that run and the own checks on
 its layout, and what fails at each level stands in
-[signoff/pending](signoff/pending). Later commits change only records and
-documents, besides one ECO trial and its revert (commits d90047c and
-4aa4b0e), so the committed flow is the one that built top-signoff-4.
+[signoff/pending](signoff/pending). Later commits change the flow: the
+channel macros' clock chains get BUFx12f feeds and drivers and are routed
+with the tree, the top's lclk registers aim a whole delay cell before the
+partitions', and the ECO routes the east end again and repairs in a second
+round (runs top-eco-1 and top-route-6). The build of those commits is run
+top-route-6; its sign-off is not yet in, so the figures below are still
+top-signoff-4's.
 
 **RTL freeze is declared at commit 12f86d5.** One change has been made
 since, at commit 1bdbb91, with a failing test as its reason: the orphan

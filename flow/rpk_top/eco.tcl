@@ -20,7 +20,9 @@ if {$step ni [concat extract judge $modes route]} {
 }
 # Two rounds, each of the three repair steps and a route. The first
 # repairs the routed database, on the changed nets' estimates; the second
-# repairs what the first round's route left, on its extracted wires.
+# repairs what the first round's route left, on its extracted wires. The
+# flow runs the first only (flow/rpk_top/rules.mk); the second is kept for
+# trials (ECO_ROUND=2).
 set round_targets {
   1 {func_f 5_3_1_eco_func_f func_r 5_3_2_eco_func_r shift 5_3_3_eco_shift route 5_3_eco}
   2 {func_f 5_4_1_eco_func_f func_r 5_4_2_eco_func_r shift 5_4_3_eco_shift route 5_4_eco}

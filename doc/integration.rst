@@ -163,34 +163,36 @@ trees are the same in both modes, and only the mux leg differs.
 
    * - clock
      - registers behind the ports
-     - tree aimed at (run top-cts-1, estimate)
-     - latest register of the domain, func_f / func_r (run top-signoff-2)
-     - the same at FF (run top-signoff-2)
+     - tree aimed at (run top-route-6, tree stage estimate)
+     - latest register or macro pin of the domain, func_f / func_r (run
+       top-signoff-5)
+     - the same at FF (run top-signoff-5)
    * - mclk
      - each partition's registers (``chN_*``)
-     - 528 ps (pin 343 ps plus the partition's 185 ps)
-     - 658.7 / 659.4 ps
-     - 478.3 / 478.8 ps
+     - about 559 ps (pin 376 ps plus the partition's 182.7 ps)
+     - 558.8 / 558.7 ps
+     - 385.0 / 385.0 ps
    * - lclk
      - the top's lclk registers at the east end (``ord_*``, ``flit_*``)
-     - 527 to 568 ps
-     - 643.9 / 643.4 ps
-     - 443.2 / 443.0 ps
+     - 529 to 570 ps
+     - 581.4 / 581.4 ps
+     - 404.3 / 404.4 ps
    * - pclk
      - the APB registers (``apb_*``)
-     - about 529 ps (run top-route-2, tapped to the top's lclk registers)
-     - 597.8 / 597.8 ps
-     - 332.1 / 332.1 ps
+     - 543.9 to 546.1 ps, tapped to the top's lclk registers
+     - 629.2 / 629.2 ps
+     - 346.2 / 346.2 ps
 
 The port budgets below count from the mean arrival at the registers behind
 the ports, which the trees aim at the figures of the third column, so the
 other side's port registers belong at that insertion. The latest figures
-come from ``make check-insertion`` on the layout of run top-signoff-2 and
-include the partitions' registers. They miss the 590 ps limit on lclk and
-mclk, and the skew over one domain across the hierarchy is 107.5 ps on lclk
-and 122.1 ps on mclk against 100 ps, because the H-tree's nets in the east
-half of the lane channel were detoured (run top-route-2). Until that is
-closed, the other side must take the spread out of its share of the budgets.
+come from ``make check-insertion`` on the layout of run top-signoff-5 and
+include the partitions' registers and the channel macros' clock pins. They
+meet the 590 ps limit on lclk and mclk, and the skew over one domain across
+the hierarchy is 41.5 ps on lclk and 33.6 ps on mclk against 100 ps. pclk
+is reported, not held to the limit, since the APB has its own clock pin; its
+tree is tapped for shift, where the APB's registers launch into the top's
+lclk registers.
 
 Port budgets
 ------------

@@ -32,3 +32,5 @@ chan-signoff-4,rpk_chan,signoff,143.9,0,0.3,0,0,3700,SIGNOFF PASS 27 checks; shi
 top-route-5,rpk_top,final,-57.1,-963.2,5.5,0,774,,build of commit 6cbd08c on chan-signoff-4: tree routed first; grt -8.8 ps; main route 40 markers; ECO estimate +29.1 ps; ECO route stalled at 774 markers at the east end's channel mouths (x 360-380 um); final func_f SS -57.1 ps on 31 endpoints; a trial keeping Vt swaps' wires (commit d90047c) ended at 1343 markers and was reverted
 top-signoff-4,rpk_top,signoff,-57.1,-963.2,5.5,0,0,5363,SIGNOFF FAIL with 22 checks passing, drc among them; lvs clocks routing levels find nothing (pending rows removed); slack electrical open; sdc open as a tool limit on the AXI budgets only; flat hold -11.0 ps on column 2's macro write pins; insertion 673.5/604.4 ps; partition shift hold passes
 top-eco-1,rpk_top,eco,-29.6,-368.9,5.5,,0,,ECO route trials on top-route-5 after its repair steps: east-end wires taken off routed to 0 markers in 8 passes (-44.7 ps) where the committed route stalled at 774 (-57.1); a second repair round on those wires estimated +32.3 and routed to -29.6 (east end again) or -39.7 ps (changed nets only); the estimate lost 62 to 74 ps on every route
+top-route-6,rpk_top,final,-36.8,-414.7,6.1,0,0,,build of commits 493818d to 1a6db05 on chan-signoff-4: macro chains with BUFx12f feeds and drivers routed with the tree; top lclk registers a delay cell early; ECO route with the east end taken off routed to 0 markers; a second ECO round stood at 2213 markers and was left out; final func_f SS -36.8 ps on 40 endpoints; 11 slew pins
+top-signoff-5,rpk_top,signoff,-36.8,-414.8,-12.7,0,0,5415,SIGNOFF OPEN with 26 checks passing and none failing (drc routing lvs clocks levels pass); open slack (setup -36.8 ps and shift SS hold -12.7 ps on scan_in[15]) electrical (11 pins) sdc (tool AXI) record; flat insertion 581.4/558.8 ps passes; write clocks up to 20.2 ps late; flat FF hold -4.2 ps on 174 macro write pins

@@ -15,23 +15,22 @@ that holds all 33 `fakeregfile_64x64` macros. The design is described in
 **Status: the partition is signed off, the top is not.** `signoff run
 signoff/rpk_chan.toml` gives SIGNOFF PASS (run chan-signoff-4, on the
 partition with its shift clocks per pin, at 58.4% utilization). The top's
-latest sign-off is its fourth (run top-signoff-4), on the build of commit
-6cbd08c (run top-route-5): SIGNOFF FAIL with 22 checks passing, drc among
-them. Setup misses by 57.1 ps in func_f at SS on 31 endpoints, 5 pins are
-over the slew limit, and the port-budget check stays open as a limit of
-the tool on the AXI ports. LVS, routing, clocks and levels find nothing to
-fail; the run failed them only because signoff/pending still held rows for
-them, which are now removed. The ECO's route stalled at 774 markers where
-the channels open into the east end, which cost the ECO's repair about
-86 ps. The table's top figures come from that run and the own checks on
-its layout, and what fails at each level stands in
-[signoff/pending](signoff/pending). Later commits change the flow: the
-channel macros' clock chains get BUFx12f feeds and drivers and are routed
-with the tree, the top's lclk registers aim a whole delay cell before the
-partitions', and the ECO routes the east end again and repairs in a second
-round (runs top-eco-1 and top-route-6). The build of those commits is run
-top-route-6; its sign-off is not yet in, so the figures below are still
-top-signoff-4's.
+latest sign-off is its fifth (run top-signoff-5), on the build of commit
+1a6db05 (run top-route-6): SIGNOFF OPEN with 26 checks passing and none
+failing, drc, routing, LVS, clocks and levels among them. Setup misses by
+36.8 ps in func_f at SS on 40 endpoints (57.1 ps in top-signoff-4), hold in
+shift at SS by 12.7 ps on one scan input, 11 pins are over the slew limit,
+and the port-budget check stays open as a limit of the tool on the AXI
+ports. Flat insertion now passes (581.4 ps on lclk, 558.8 ps on mclk at
+SS), but the channel macros' write clocks come up to 20.2 ps late against
+the 0 to 50 ps window. The ECO now routes the east end again from its
+guides and routed to no marker, where it stalled at 774 markers before.
+That build's final stage, GDS and picture were run by hand with the flow's
+settings after its make run was stopped (the run's record says why).
+The table's top figures come from that run and the own checks on its
+layout, and what fails at each level stands in
+[signoff/pending](signoff/pending). Later commits change only records and
+documents.
 
 **RTL freeze is declared at commit 12f86d5.** One change has been made
 since, at commit 1bdbb91, with a failing test as its reason: the orphan
@@ -49,21 +48,21 @@ and it is a locked goal.
 
 | target | specification | rpk_chan | rpk_top | run |
 |---|---|---|---|---|
-| setup, SS with 5% OCV | 0 ps or better in func_f, func_r, shift | +143.9, +339.9, +826.6 ps | -57.1 ps (31 endpoints, u_release lookup_index to window), +128.6, +315.6 ps (miss) | chan-signoff-4, top-signoff-4 |
-| hold, FF | 0 ps or better in every mode | +6.4 ps in func_f and func_r, +0.3 ps in shift (70 ps between the pins' clocks) | +5.5 ps in every mode | chan-signoff-4, top-signoff-4 |
-| insertion delay | under 590 ps through the mux | partition's own: mclk 166 to 190 ps, lclk 196 to 197 ps | flat: lclk 673.5 ps at a column 2 macro's rclk, mclk 604.4 ps at a column 2 macro's wclk, at SS; the top's lclk registers 573.0 ps on average (miss) | chan-signoff-2, `make check-insertion` on top-signoff-4 |
-| skew | 80 ps in a partition, 100 ps per domain | 24 ps | flat: lclk 40.5 ps, mclk 38.3 ps at SS; 26.1 ps inside a partition | `make check-insertion` on top-signoff-4 |
-| macro write clock | 0 to 50 ps before its partition's registers | | flat at SS: column 2's macros 61.5 to 74.5 ps late, the others from 3.4 ps late to 14.7 ps early (miss) | `make check-insertion` on top-signoff-4 |
-| flat timing | no negative slack across the hierarchy | | func_f SS setup -57.1 ps; hold -11.0 ps at SS and -4.8 ps at FF on column 2's macro write pins; AXI input hold -1.5 ps at FF; shift hold inside the partitions passes (miss) | `make check-flat-timing` on top-signoff-4 |
-| SLVT share | at most 25% per level | 12.3% | 16.7% | `make check-slvt` on chan-signoff-4 and top-signoff-4 |
+| setup, SS with 5% OCV | 0 ps or better in func_f, func_r, shift | +143.9, +339.9, +826.6 ps | -36.8 ps (40 endpoints, u_release lookup_index to window), +92.3, +92.3 ps (miss) | chan-signoff-4, top-signoff-5 |
+| hold, FF | 0 ps or better in every mode | +6.4 ps in func_f and func_r, +0.3 ps in shift (70 ps between the pins' clocks) | +6.1 ps in every mode; at SS +22.2 ps, but -12.7 ps in shift on scan_in[15] (miss) | chan-signoff-4, top-signoff-5 |
+| insertion delay | under 590 ps through the mux | partition's own: mclk 166 to 190 ps, lclk 196 to 197 ps | flat: lclk 581.4 ps at a u_status class register, mclk 558.8 ps at a partition register, at SS | chan-signoff-2, `make check-insertion` on top-signoff-5 |
+| skew | 80 ps in a partition, 100 ps per domain | 24 ps | flat: lclk 41.5 ps, mclk 33.6 ps at SS; 26.1 ps inside a partition | `make check-insertion` on top-signoff-5 |
+| macro write clock | 0 to 50 ps before its partition's registers | | flat at SS: from 20.2 ps late (u_mem_ch6_0) to 10.2 ps early against the launching flops; at FF 6.9 to 22.7 ps early (miss) | `make check-insertion` on top-signoff-5 |
+| flat timing | no negative slack across the hierarchy | | func_f SS setup -36.8 ps, order port setup -2.3 ps; hold -4.2 ps at FF on 174 macro write pins; AXI input hold -1.1 ps at FF; shift port hold -11.1 ps at SS on scan_in[15] (miss) | `make check-flat-timing` on top-signoff-5 |
+| SLVT share | at most 25% per level | 12.3% | 16.9% | `make check-slvt` on chan-signoff-4 and top-signoff-5 |
 | partition utilization | 58% | 58.4% | | `make check-utilization` on chan-signoff-4 |
-| top channels | at most 12 um | | 7.75 um from each partition to its macros, 11.69 um between the macro rows; macro-group gap in a row 28.53 um, reported | `make check-channels` on top-signoff-4 |
-| static IR drop | 3% per rail over both levels (0.6% and 2.4%), each macro at its Liberty power plus 1.2 mW | 0.246% VDD, 0.226% VSS | 2.163% VDD, 2.106% VSS; 2.409% and 2.332% over both levels | `make check-layout` on chan-signoff-4 and top-signoff-4 |
-| scan shift | every chain shifts | 2 chains, 4,945 flops | 16 chains, 43,835 flops | `make check-scan` on top-signoff-4 |
+| top channels | at most 12 um | | 7.75 um from each partition to its macros, 11.69 um between the macro rows; macro-group gap in a row 28.53 um, reported | `make check-channels` on top-signoff-5 |
+| static IR drop | 3% per rail over both levels (0.6% and 2.4%), each macro at its Liberty power plus 1.2 mW | 0.246% VDD, 0.226% VSS | 2.163% VDD, 2.107% VSS; 2.410% and 2.333% over both levels | `make check-layout` on chan-signoff-4 and top-signoff-5 |
+| scan shift | every chain shifts | 2 chains, 4,945 flops | 16 chains, 43,835 flops | `make check-scan` on top-signoff-5 |
 | release latency | at most 6 lclk cycles | | 5 cycles (6 after a long line on the same channel) | `make check-latency` |
 | sustained output | 64 bytes per lclk cycle | | 64.00 in func_f and in func_r | bench `+test=workload`, `+test=workload_r` |
 | rate switch | no pulse under half the faster period, no line lost | | shortest 0.500 ns (lclk), 0.625 ns (mclk); no line lost, duplicated or reordered | `make check-rate` |
-| DRC, LVS | no class beyond a stock block's | 0 markers, clean | DRC, routing and LVS pass | chan-signoff-4, top-signoff-4 |
+| DRC, LVS | no class beyond a stock block's | 0 markers, clean | DRC, routing and LVS pass | chan-signoff-4, top-signoff-5 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass | lines 99.71%, branches 99.63%; mutants 30 of 30 | chan-signoff-2, top-signoff-3 |
 
 The macros' Liberty is typical only, so every path through a macro carries a
@@ -76,10 +75,10 @@ as written and fails them. That item stands as a limit of the tool in
 signoff/pending, and CI accepts the early run's failure only where the
 pending list names it so. `make check-flat-timing` stands in for it: it
 times every port budget from the flat registers, the AXI ones from the
-partition copy that each port serves (AXI port setup +207.3 ps at SS and
-input hold -1.5 ps at FF on top-signoff-4's layout). The check was run
-again with signoff 1.6d on top-signoff-3's layout and in top-signoff-4,
-with the same AXI items failing.
+partition copy that each port serves (AXI port setup +207.7 ps at SS and
+input hold -1.1 ps at FF on top-signoff-5's layout). The check was run
+again with signoff 1.6d on top-signoff-3's layout and in top-signoff-4 and
+top-signoff-5, with the same AXI items failing.
 
 ## Building
 
@@ -96,7 +95,7 @@ goes, and `make` rebuilds it from the committed files.
 | `make model` | the two Murphi protocol models (outside CI, about 4 minutes) |
 | `make checks` | the four-state reset, rate-switch and release-latency simulations |
 | `make final-chan` | the partition from RTL to GDS and its views |
-| `make final-top` | the top from RTL to GDS (about two hours on 4 and 8 threads) |
+| `make final-top` | the top from RTL to GDS (about three hours on 4 and 8 threads) |
 | `make signoff` | both levels to GDS, `signoff run` on each, whole, then every own check (`make own-checks`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both levels, under `build/handoff` |
 | `make check-scan`, `check-flat-timing`, `check-insertion`, `check-layout` | the own checks of the layouts |
@@ -146,6 +145,22 @@ utilization, channel and shared IR checks; `make signoff` and
 `make handoff`; the integration notes, the interface reference and the
 derivation of the main sizes in the specification.
 
+Changed since top-signoff-4, each at the cause that a report showed, and
+built in top-signoff-5 (commit 1a6db05, run top-route-6):
+- each channel macro chain ends in a BUFx12f feed, its drivers are BUFx12f
+  (a 25 fF macro clock pin behind a BUFx4 took 98 to 149 ps), and the
+  chains and the partition pin buffers' nets are routed with the tree;
+  column 2's write clocks, 61.5 to 74.5 ps late, are gone;
+- the top's lclk registers aim a whole delay cell before the partitions'
+  registers; flat insertion passes (581.4 ps on lclk, 673.5 ps before);
+- the ECO route takes the wires of every east-end signal net off and routes
+  them again from their guides where the repair changed many nets; it
+  routed to no marker, where the route of the changed nets alone stood at
+  774 (run top-eco-1). A second round of repair on the extracted wires was
+  tried and left out, since its route stood at 2,213 markers;
+- the global route and repair stages run on THREADS, not on the main
+  route's eight.
+
 Changed since top-signoff-3, each at the cause that a report showed, and
 built in top-signoff-4 (commit 6cbd08c):
 - the floorplan puts each partition one row clear of its strip, and the
@@ -173,21 +188,26 @@ built in top-signoff-4 (commit 6cbd08c):
   routed nets over their slew limit lose their wires for the incremental
   route (run top-route-5).
 
-Open, each in signoff/pending with its figure (run top-signoff-4):
-- setup in func_f at SS (-57.1 ps on 31 endpoints) and 5 pins over the slew
-  limit: the ECO's repair read +29.1 ps, and its route, which stalled at
-  774 markers where the south and lane channels open into the east end
-  (x 360 to 380 um), cost about 86 ps. There the global route fills M3 and
-  M5 to about 90%, nearly all with the status table's own broadcast nets
-  (21 to 44 loads over its 80 um tall, 12 um wide column of cells), so the
-  table's shape or balanced trees on those nets come next, judged at
-  global route (run top-route-5);
-- flat insertion (673.5 ps on lclk, 604.4 ps on mclk) and the write clocks
-  of column 2's macros, 61.5 to 74.5 ps late, which leave -11.0 ps of flat
-  hold on their write pins: the macro clock chains are routed with the
-  signals and tapped on estimated wires;
-- flat AXI input hold at FF (-1.5 ps): the partition's views carry no OCV
-  of its own tree, since write_timing_model leaves derates out;
+Open, each in signoff/pending with its figure (run top-signoff-5):
+- setup in func_f at SS (-36.8 ps on 40 endpoints) and 11 pins over the
+  slew limit: the worst path runs from u_release's lookup index about
+  300 um upright across the status table and back, and its capture
+  register's clock comes 22.3 ps before the launch's. The ECO's estimate of
+  the nets that it changes came out 62 to 74 ps over the routed figure on
+  every route (run top-eco-1): long u_status nets whose end cells it
+  resizes lose their detoured wires from its view. Next are u_release's
+  place at the middle of the table's height, useful skew on the window
+  registers, and an estimate that keeps the detour;
+- shift hold at SS on scan_in[15] to the APB's first scan flop (-12.7 ps),
+  which the ECO's judges, with both corners loaded in one session, read as
+  +22.2 ps;
+- the macro write clock window (up to 20.2 ps late at SS) and flat hold on
+  174 macro write pins at FF (-4.2 ps): the macro chains' taps are chosen on
+  the tree stage's estimate, and the routed chains come later; a trim on
+  the routed wires comes next;
+- flat AXI input hold at FF (-1.1 ps): the partition's views carry no OCV
+  of its own tree, since write_timing_model leaves derates out; flat order
+  port setup at SS (-2.3 ps);
 - the top's port-budget check on the AXI ports, a limit of the tool, for
   which the flat timing check stands in; the top's record, until a whole
   run passes.

@@ -6,26 +6,38 @@ source flow/rpk_top/tree_settings.tcl
 
 # A session holds the constraints of one mode, so the ECO repairs one mode
 # a step, each step in a session of its own on the database that the step
-# before wrote: func_f, func_r, then shift, then the detailed route. Every
-# database is then timed in each mode at SS and FF by a judge session of
-# its own, which fails where the step made a mode worse than its margin and
-# writes the setup slack that the next step's hold repair must leave to
+# before wrote: func_f, func_r, shift, shift_slow, then the detailed route.
+# Every database is then timed in each mode at SS and FF by a judge session
+# of its own, which fails where the step made a mode worse than its margin
+# and writes the setup slack that the next step's hold repair must leave to
 # that mode. Extraction rewrites the wires and drops the router's patches,
 # so a database is extracted in a separate session, which leaves a SPEF
 # file beside it.
+#
+# With both corners loaded, a generated clock's source latency at one
+# corner is taken with the other corner's delays ('signoff help closing',
+# every kit). Every clock of the top is generated at its mux, so a port
+# path of the shift mode read +22.2 ps of hold at SS in the ECO and
+# -12.7 ps in the sign-off, which loads one corner (scan_in[15] to
+# u_apb/request_clear[1], top-signoff-5). The shift_slow step therefore
+# repairs hold in shift with the slow corner alone; at the fast corner the
+# mixing delays the capture clock, so the other steps read hold there on
+# the safe side.
 set step $::env(ECO_STEP)
 set modes {func_f func_r shift}
-if {$step ni [concat extract judge $modes route]} {
-  error "ECO_STEP $step is none of extract, judge, [join $modes {, }] and route"
+set step_modes [dict create func_f func_f func_r func_r shift shift shift_slow shift]
+set steps [dict keys $step_modes]
+if {$step ni [concat extract judge $steps route]} {
+  error "ECO_STEP $step is none of extract, judge, [join $steps {, }] and route"
 }
-# Two rounds, each of the three repair steps and a route. The first
+# Two rounds, each of the four repair steps and a route. The first
 # repairs the routed database, on the changed nets' estimates; the second
 # repairs what the first round's route left, on its extracted wires. The
 # flow runs the first only (flow/rpk_top/rules.mk); the second is kept for
 # trials (ECO_ROUND=2).
 set round_targets {
-  1 {func_f 5_3_1_eco_func_f func_r 5_3_2_eco_func_r shift 5_3_3_eco_shift route 5_3_eco}
-  2 {func_f 5_4_1_eco_func_f func_r 5_4_2_eco_func_r shift 5_4_3_eco_shift route 5_4_eco}
+  1 {func_f 5_3_1_eco_func_f func_r 5_3_2_eco_func_r shift 5_3_3_eco_shift shift_slow 5_3_4_eco_shift_slow route 5_3_eco}
+  2 {func_f 5_4_1_eco_func_f func_r 5_4_2_eco_func_r shift 5_4_3_eco_shift shift_slow 5_4_4_eco_shift_slow route 5_4_eco}
 }
 set round_starts {1 5_route 2 5_3_eco}
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
@@ -35,17 +47,20 @@ if {![dict exists $round_targets $round]} {
 set targets [dict get $round_targets $round]
 set sources [dict create]
 set previous [dict get $round_starts $round]
-foreach name [concat $modes route] {
+foreach name [concat $steps route] {
   dict set sources $name $previous
   set previous [dict get $targets $name]
 }
 # the databases that a repair step wrote, in either round, by the step
 set repair_targets [dict create]
 dict for {number names} $round_targets {
-  foreach mode $modes {
-    dict set repair_targets [dict get $names $mode] $mode
+  foreach name $steps {
+    dict set repair_targets [dict get $names $name] $name
   }
 }
+# the corners that a repair step loads; the judges load both
+set step_corners [dict create shift_slow {slow SS}]
+set session_corners $repair_corners
 set mode_sdcs [list func_f $::env(TOP_SDC_F) func_r $::env(TOP_SDC_R) shift $::env(TOP_SDC_SHIFT)]
 set reports $::env(TOP_DIR)/reports
 file mkdir $reports
@@ -73,7 +88,7 @@ proc read_wires {source {estimate 0}} {
   if {$repaired || $estimate} {
     estimate_parasitics -global_routing
   }
-  set unrouted [read_extracted $::env(TOP_DIR)/$source.spef [dict keys $::repair_corners] $repaired]
+  set unrouted [read_extracted $::env(TOP_DIR)/$source.spef [dict keys $::session_corners] $repaired]
   foreach driver $unrouted {
     set port [get_ports -quiet $driver]
     if {[llength $port] > 0} {
@@ -154,18 +169,32 @@ proc legalize {states} {
 # a 130 um span, and reached its load at 499 ps (build of commit 2a33aa6).
 # Such nets lose their wires as well, and the incremental route, which
 # counts only the nets that it routes again, takes them the short way.
-proc detoured_nets {} {
+# That alone did not serve in build 8 (top-signoff-5): 11 loads stayed over
+# the limit, the worst u_release/wire20723/A at 421 ps, on nets of about
+# 100 um span that the route took on 49 fF and 6.7 kohm between two
+# BUFx16f, and the route took them the same way again. So each such load
+# also gets a buffer halfway between its driver and itself, which halves
+# the wire that either half can take.
+proc detoured_loads {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
-  set nets [dict create]
-  set pins 0
+  set loads {}
   foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
-      continue
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend loads $pin
     }
-    incr pins
-    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  }
+  if {[llength $loads] != [sta::max_slew_violation_count]} {
+    error "detoured_loads: [llength $loads] pins read from the slew report, [sta::max_slew_violation_count] over their limit"
+  }
+  return $loads
+}
+
+proc detoured_nets {loads} {
+  set nets [dict create]
+  foreach pin $loads {
+    set net [get_nets -quiet -of_objects [get_pins_or_ports $pin]]
     if {[llength $net] != 1} {
       continue
     }
@@ -174,11 +203,53 @@ proc detoured_nets {} {
       dict set nets [$db_net getName] $db_net
     }
   }
-  if {$pins != [sta::max_slew_violation_count]} {
-    error "detoured_nets: $pins pins read from the slew report, [sta::max_slew_violation_count] over their limit"
-  }
-  puts "eco $::step: $pins pins over their slew limit, [dict size $nets] of their nets routed"
+  puts "eco $::step: [llength $loads] pins over their slew limit, [dict size $nets] of their nets routed"
   return [dict values $nets]
+}
+
+# the centre of a pin's shapes, of a port's or of a cell's, in um
+proc pin_centre {db_net term} {
+  set box [$term getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+}
+
+# A buffer halfway along each routed net that has a load over its slew limit
+# among the given loads, one for each such load that is a cell's input pin.
+set split_cell BUFx12f_ASAP7_75t_R
+proc split_detoured {loads} {
+  set split 0
+  foreach name $loads {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {[$db_net getWire] eq "NULL"} {
+      continue
+    }
+    set driver {}
+    foreach term [$db_net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    foreach term [$db_net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        set driver $term
+      }
+    }
+    if {$driver eq {}} {
+      continue
+    }
+    set load [sta::sta_to_db_pin $pin]
+    lassign [pin_centre $db_net $driver] x0 y0
+    lassign [pin_centre $db_net $load] x1 y1
+    incr split
+    insert_buffer -buffer_cell $::split_cell -load_pins $pin \
+      -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -buffer_name eco_${::step}_split -net_name eco_${::step}_split_net
+  }
+  puts "eco $::step: $split detoured loads given a buffer halfway"
 }
 
 # Nets with a new, resized or moved cell on them, and nets whose pins
@@ -228,6 +299,13 @@ proc clear_changed_wires {states pins {extra {}}} {
 # margin of zero, and a change of less than 1 ps counts as none.
 set eco_setup_margin 30
 set eco_hold_margin 5
+# The hold repair aims higher than the judge's margin: the partition's
+# views read hold 10.3 ps better than flat timing on the macro write pins
+# (top +6.1 ps, flat -4.2 ps at FF) and at least 7 ps better on the AXI
+# inputs (flat -1.1 ps), since they carry no OCV of the partition's own
+# tree (top-signoff-5). The tree's repair aims at the same 18 ps
+# (flow/rpk_top/tree_settings.tcl); here 15 ps is enough on extracted wires.
+set eco_hold_target 15
 set judge_tolerance 1.0
 
 # The setup repair aims at the margin in both rounds. Its estimate of the
@@ -283,8 +361,8 @@ proc read_slack {source mode} {
 # Endpoints short of hold in either corner, with their slack, in ps.
 proc hold_misses {} {
   set misses [dict create]
-  foreach path [find_timing_paths -path_delay min -scenes [dict keys $::repair_corners] \
-                  -slack_max $::eco_hold_margin -group_path_count 10000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -scenes [dict keys $::session_corners] \
+                  -slack_max $::eco_hold_target -group_path_count 10000 -endpoint_path_count 1] {
     set name [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
     if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
@@ -334,7 +412,7 @@ proc mend_hold {budgets} {
       if {$gained > 1.0} {
         set ratio [expr {max(1.0, [dict get $spent $name] / $gained)}]
       }
-      set cost [expr {($::eco_hold_margin - $slack) * $ratio}]
+      set cost [expr {($::eco_hold_target - $slack) * $ratio}]
       set pin [get_pins_or_ports $name]
       set budget $::budget_limit
       if {[dict exists $budgets $name]} {
@@ -364,11 +442,14 @@ proc mend_hold {budgets} {
   puts "eco $::step: [dict size $left] endpoints still short of hold, [dict size $dropped] of them for want of setup slack"
 }
 
-if {$step in $modes} {
+if {$step in $steps} {
   set source [dict get $sources $step]
   set target [dict get $targets $step]
-  set mode $step
-  read_top_corners $repair_corners
+  set mode [dict get $step_modes $step]
+  if {[dict exists $step_corners $step]} {
+    set session_corners [dict get $step_corners $step]
+  }
+  read_top_corners $session_corners
   read_db $::env(TOP_DIR)/$source.odb
   set_kit_rules
   set_top_routing
@@ -415,13 +496,20 @@ if {$step in $modes} {
   # extracted wires.
   est::set_parasitics_src placement
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  elapsed "repair_design"
-  repair_timing -setup -setup_margin $eco_setup_target -repair_tns 100
-  elapsed "setup repair"
+  set detoured {}
+  if {$step eq $mode} {
+    repair_design -slew_margin 10 -cap_margin 10
+    elapsed "repair_design"
+    repair_timing -setup -setup_margin $eco_setup_target -repair_tns 100
+    elapsed "setup repair"
+  }
   mend_hold $budgets
   elapsed "hold repair"
-  set detoured [detoured_nets]
+  if {$step eq $mode} {
+    set loads [detoured_loads]
+    set detoured [detoured_nets $loads]
+    split_detoured $loads
+  }
 
   legalize $states
   check_placement -verbose
@@ -495,7 +583,7 @@ if {$step eq "judge"} {
     set before [dict get [read_slack $::env(ECO_BEFORE) $mode] worst]
     set made_by route
     if {[dict exists $repair_targets $source]} {
-      set made_by [dict get $repair_targets $source]
+      set made_by [dict get $step_modes [dict get $repair_targets $source]]
     }
     set own_step_later [expr {$made_by in $modes && [lsearch $modes $mode] > [lsearch $modes $made_by]}]
     set margins {setup 0.0 hold 0.0}

@@ -176,7 +176,8 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 route-top: $(TOP)/5_route.odb
 
 # ECO on the routed top, one session a step: repair in func_f, then in
-# func_r, then in shift, then a detailed route that also works on the main
+# func_r, then in shift, then hold in shift with the slow corner alone
+# (eco.tcl says why), then a detailed route that also works on the main
 # route's markers. A second round on the first round's extracted wires
 # (eco.tcl's ECO_ROUND=2) is left out: in build 8 of run top-route-6 its
 # route stood at 2,213 markers at the east end, routed alone or with the
@@ -186,7 +187,7 @@ route-top: $(TOP)/5_route.odb
 TOP_MODES := func_f func_r shift
 TOP_ECO_ROUTE_ITERATIONS ?= 8
 TOP_ECO_TCL = flow/rpk_top/eco.tcl flow/rpk_top/parasitics.tcl $(TOP_TREE_TCL) $(TOP_SDC)
-TOP_ECO_DBS := 5_route 5_3_1_eco_func_f 5_3_2_eco_func_r 5_3_3_eco_shift 5_3_eco
+TOP_ECO_DBS := 5_route 5_3_1_eco_func_f 5_3_2_eco_func_r 5_3_3_eco_shift 5_3_4_eco_shift_slow 5_3_eco
 top_eco_judged = $(foreach mode,$(TOP_MODES),$(TOP)/$(1).$(mode).slack)
 
 $(addprefix $(TOP)/stamps/eco_extract_,$(TOP_ECO_DBS)): $(TOP)/stamps/eco_extract_%: $(TOP)/%.odb \
@@ -208,6 +209,7 @@ $(eval $(call top_eco_judge,5_route,))
 $(eval $(call top_eco_judge,5_3_1_eco_func_f,5_route))
 $(eval $(call top_eco_judge,5_3_2_eco_func_r,5_3_1_eco_func_f))
 $(eval $(call top_eco_judge,5_3_3_eco_shift,5_3_2_eco_func_r))
+$(eval $(call top_eco_judge,5_3_4_eco_shift_slow,5_3_3_eco_shift))
 $(eval $(call top_eco_judge,5_3_eco,5_route))
 
 # repair step of a mode in a round, from its source to its target
@@ -221,6 +223,7 @@ endef
 $(eval $(call top_eco_repair,func_f,5_route,5_3_1_eco_func_f,1))
 $(eval $(call top_eco_repair,func_r,5_3_1_eco_func_f,5_3_2_eco_func_r,1))
 $(eval $(call top_eco_repair,shift,5_3_2_eco_func_r,5_3_3_eco_shift,1))
+$(eval $(call top_eco_repair,shift_slow,5_3_3_eco_shift,5_3_4_eco_shift_slow,1))
 
 # route step of a round, on eight threads
 define top_eco_route
@@ -232,7 +235,7 @@ $(TOP)/$(2).odb: private THREADS = 8
 $(TOP)/$(2).odb: $(TOP)/stamps/eco$(3)_route
 	$$(call openroad_stage,flow/rpk_top/eco.tcl,$(TOP)/logs/$(2)_route.log,ECO_STEP=route ECO_ROUND=$(3) ECO_ROUTE_ITERATIONS=$$(TOP_ECO_ROUTE_ITERATIONS))
 endef
-$(eval $(call top_eco_route,5_3_3_eco_shift,5_3_eco,1))
+$(eval $(call top_eco_route,5_3_4_eco_shift_slow,5_3_eco,1))
 
 .PHONY: eco-top
 eco-top: $(call top_eco_judged,5_3_eco)

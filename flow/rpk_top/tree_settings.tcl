@@ -48,10 +48,14 @@ set tap_rounds 3
 
 # The partition's own insertion at the slow corner, from its final report.
 # A macro's clock comes 0 to 50 ps ahead of the registers that launch its
-# write data, so its hold holds with few buffers, and the tree aims at the
-# middle.
+# write data, so its hold holds with few buffers. Aimed at the middle
+# (25 ps), the routed write clocks came 20.2 ps late to 10.2 ps early at SS
+# (top-signoff-5): the routed chains run 10 to 15 ps later than this
+# stage's estimate, and each macro's launching flops spread over about
+# 17 ps. The tree therefore aims one delay cell further ahead, which puts
+# that spread at about 5 to 35 ps early.
 set partition_insertion {lclk 196.5 mclk 182.7}
-set macro_clock_early 25.0
+set macro_clock_early 50.0
 
 # The top's registers spread over 40 ps, with a tail of gated registers
 # 25 ps after their mean on the final layout (u_status's class registers at
@@ -66,6 +70,10 @@ set top_register_early 25.0
 # SS, which is about 6 ps at FF.
 set shift_mclk_late 10.0
 
-# repair margins, with room for the few ps that extraction takes
+# Repair margins, with room for the few ps that extraction takes. Hold
+# also keeps room for the partition's views, which read hold 10.3 ps
+# better than flat timing on the macro write pins and at least 7 ps better
+# on the AXI inputs, as they carry no OCV of the partition's own tree
+# (top-signoff-5: +6.1 ps at the top, -4.2 and -1.1 ps flat at FF).
 set setup_margin 10
-set hold_margin 8
+set hold_margin 18

@@ -14,15 +14,13 @@ source flow/rpk_top/tree_settings.tcl
 # so a database is extracted in a separate session, which leaves a SPEF
 # file beside it.
 #
-# With both corners loaded, a generated clock's source latency at one
-# corner is taken with the other corner's delays ('signoff help closing',
-# every kit). Every clock of the top is generated at its mux, so a port
-# path of the shift mode read +22.2 ps of hold at SS in the ECO and
-# -12.7 ps in the sign-off, which loads one corner (scan_in[15] to
-# u_apb/request_clear[1], top-signoff-5). The shift_slow step therefore
-# repairs hold in shift with the slow corner alone; at the fast corner the
-# mixing delays the capture clock, so the other steps read hold there on
-# the safe side.
+# The shift_slow step repairs hold in shift at SS alone, with each
+# generated clock's source latency set as the sign-off counts it
+# (set_shift_source_latency below, which needs one corner loaded). The
+# other sessions time the generated clocks from their mux outputs, and in
+# top-signoff-5 a port path of the shift mode read +22.2 ps of hold at SS
+# in the ECO and -12.7 ps in the sign-off (scan_in[15] to
+# u_apb/request_clear[1]).
 set step $::env(ECO_STEP)
 set modes {func_f func_r shift}
 set step_modes [dict create func_f func_f func_r func_r shift shift shift_slow shift]
@@ -107,6 +105,61 @@ proc read_wires {source {estimate 0}} {
 proc read_mode {mode} {
   set ::clock_tree_built 1
   read_mode_sdc [dict get $::mode_sdcs $mode]
+}
+
+# In shift the three generated clocks come from scan_clk through an ICG
+# whose enable test_mode holds at 1, and OpenSTA passes no rising edge
+# through such a gate ('signoff help closing', asap7): the sessions then
+# time each generated clock from its mux output with no source latency,
+# while the sign-off counts the path from scan_clk. The two differ where
+# the clocks' paths differ: at SS the sign-off has 50.0 ps up to lclk's mux
+# output and 100.5 ps up to pclk's, and read -12.7 ps of hold on scan_in[15]
+# to u_apb/request_clear[1] (lclk reference, pclk capture), which the
+# sessions read as +33.4 ps (top-signoff-5's layout). This sets each
+# generated clock's source latency from the arrival at its ICG's clock pin
+# and the rising arcs of the ICG and of the mux's OR gate, derated as the
+# SDC derates cells. The wires between the two gates (under 0.1 ps) are
+# left out. One corner must be loaded.
+proc rising_arc_delay {from to} {
+  sta::redirect_string_begin
+  report_dcalc -from [get_pins $from] -to [get_pins $to] -digits 4
+  set text [sta::redirect_string_end]
+  set rising 0
+  foreach line [split $text \n] {
+    if {[regexp {^\S+ (\^|v) -> \S+ (\^|v)$} [string trim $line] -> in out]} {
+      set rising [expr {$in eq "^" && $out eq "^"}]
+    } elseif {$rising && [regexp {^Delay = ([-0-9.]+)$} [string trim $line] -> delay]} {
+      return $delay
+    }
+  }
+  error "rising_arc_delay: no rising arc from $from to $to in:\n$text"
+}
+
+proc set_shift_source_latency {} {
+  foreach clock {lclk mclk pclk} {
+    set mux u_clkrst/u_${clock}_mux
+    set gate $mux/u_gate_scan
+    set or_input {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $gate/GCLK]]] {
+      if {[get_property $pin direction] eq "input"} {
+        set or_input [get_full_name $pin]
+      }
+    }
+    if {![string match $mux/u_or/* $or_input]} {
+      error "set_shift_source_latency: $gate/GCLK does not reach $mux/u_or ($or_input)"
+    }
+    set cells [expr {[rising_arc_delay $gate/CLK $gate/GCLK] + [rising_arc_delay $or_input $mux/u_or/Y]}]
+    set early [get_property [get_pins $gate/CLK] arrival_min_rise]
+    set late [get_property [get_pins $gate/CLK] arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || $early < 0 || $late < 0} {
+      error "set_shift_source_latency: no rising arrival of scan_clk at $gate/CLK ($early, $late)"
+    }
+    set early [expr {$early + 0.95 * $cells}]
+    set late [expr {$late + 1.05 * $cells}]
+    set_clock_latency -source -early $early [get_clocks $clock]
+    set_clock_latency -source -late $late [get_clocks $clock]
+    puts [format "eco %s: %s source latency %.1f ps early, %.1f ps late" $::step $clock $early $late]
+  }
 }
 
 # Worst slack and total negative slack at each corner, then the endpoints
@@ -465,6 +518,9 @@ if {$step in $steps} {
 
   read_wires $source 1
   read_mode $mode
+  if {$step eq "shift_slow"} {
+    set_shift_source_latency
+  }
   report_eco "$step before" $reports/eco_${step}_before.rpt
   elapsed "parasitics read"
 

@@ -266,9 +266,14 @@ proc pin_centre {db_net term} {
   list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
 }
 
-# A buffer halfway along each routed net that has a load over its slew limit
-# among the given loads, one for each such load that is a cell's input pin.
+# A buffer halfway between the driver and each given load that is a cell's
+# input pin more than split_span um away from it. The loads are those over
+# their slew limit on the extracted wires, before the repair and after it:
+# the repair, estimating from placement, resized the drivers of some of
+# them and left them over the limit once routed (5 pins in the trial of run
+# top-eco-2, input3351/A at 395 ps the worst, 177 um from its port).
 set split_cell BUFx12f_ASAP7_75t_R
+set split_span 50.0
 proc split_detoured {loads} {
   set split 0
   foreach name $loads {
@@ -277,9 +282,6 @@ proc split_detoured {loads} {
       continue
     }
     set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {[$db_net getWire] eq "NULL"} {
-      continue
-    }
     set driver {}
     foreach term [$db_net getITerms] {
       if {[$term isOutputSignal]} {
@@ -297,12 +299,15 @@ proc split_detoured {loads} {
     set load [sta::sta_to_db_pin $pin]
     lassign [pin_centre $db_net $driver] x0 y0
     lassign [pin_centre $db_net $load] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) <= $::split_span} {
+      continue
+    }
     incr split
     insert_buffer -buffer_cell $::split_cell -load_pins $pin \
       -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
       -buffer_name eco_${::step}_split -net_name eco_${::step}_split_net
   }
-  puts "eco $::step: $split detoured loads given a buffer halfway"
+  puts "eco $::step: $split of [llength $loads] loads over their slew limit given a buffer halfway"
 }
 
 # Nets with a new, resized or moved cell on them, and nets whose pins
@@ -554,6 +559,7 @@ if {$step in $steps} {
   global_route -start_incremental
   set detoured {}
   if {$step eq $mode} {
+    set extracted_loads [detoured_loads]
     repair_design -slew_margin 10 -cap_margin 10
     elapsed "repair_design"
     repair_timing -setup -setup_margin $eco_setup_target -repair_tns 100
@@ -563,6 +569,12 @@ if {$step in $steps} {
   elapsed "hold repair"
   if {$step eq $mode} {
     set loads [detoured_loads]
+    foreach pin $extracted_loads {
+      if {[llength [get_pins -quiet $pin]] == 1} {
+        lappend loads $pin
+      }
+    }
+    set loads [lsort -unique $loads]
     set detoured [detoured_nets $loads]
     split_detoured $loads
   }

@@ -34,3 +34,4 @@ top-signoff-4,rpk_top,signoff,-57.1,-963.2,5.5,0,0,5363,SIGNOFF FAIL with 22 che
 top-eco-1,rpk_top,eco,-29.6,-368.9,5.5,,0,,ECO route trials on top-route-5 after its repair steps: east-end wires taken off routed to 0 markers in 8 passes (-44.7 ps) where the committed route stalled at 774 (-57.1); a second repair round on those wires estimated +32.3 and routed to -29.6 (east end again) or -39.7 ps (changed nets only); the estimate lost 62 to 74 ps on every route
 top-route-6,rpk_top,final,-36.8,-414.7,6.1,0,0,,build of commits 493818d to 1a6db05 on chan-signoff-4: macro chains with BUFx12f feeds and drivers routed with the tree; top lclk registers a delay cell early; ECO route with the east end taken off routed to 0 markers; a second ECO round stood at 2213 markers and was left out; final func_f SS -36.8 ps on 40 endpoints; 11 slew pins
 top-signoff-5,rpk_top,signoff,-36.8,-414.8,-12.7,0,0,5415,SIGNOFF OPEN with 26 checks passing and none failing (drc routing lvs clocks levels pass); open slack (setup -36.8 ps and shift SS hold -12.7 ps on scan_in[15]) electrical (11 pins) sdc (tool AXI) record; flat insertion 581.4/558.8 ps passes; write clocks up to 20.2 ps late; flat FF hold -4.2 ps on 174 macro write pins
+top-eco-2,rpk_top,eco,-42.3,-331.8,14.0,,0,,ECO of commit efd28b6 on build 8's route: hold aimed at 15 ps (2411 delay cells) and 6 detoured loads split; routed to 0 markers; func_f SS -42.3 ps on 22 endpoints against +30.3 estimated; FF hold +14.0 ps; 5 slew pins; shift SS hold cause found: generated clocks lack source latency through ICGs held by test_mode (flow +33.4 ps against sign-off -12.7 ps)

@@ -128,6 +128,35 @@ takes the loads that were over the limit on the extracted wires before the
 repair, and splits those more than 50 um from their driver: on the same
 database the func_f step then gave 40 of 204 such loads a buffer.
 
+The repair's estimate against the extracted wires
+-------------------------------------------------
+
+A Python session read build 8's routed database and its SPEF and compared,
+for every signal net of at least 20 um half-perimeter, the extracted wire
+capacitance and resistance with the flow's placement estimate of a wire of
+that half-perimeter (0.173 fF and 32.3 ohm a um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - capacitance, median and 90th percentile
+     - resistance, median and 90th percentile
+   * - centre east of x 300 um
+     - 3,994
+     - 1.25 and 1.76 times
+     - 1.08 and 2.39 times
+   * - the rest
+     - 1,896
+     - 1.13 and 1.59 times
+     - 0.97 and 1.38 times
+
+The median net is close to its estimate; the loss sits in a tail of
+detoured nets at the east end, such as u_release/net20723 (49 fF and
+6.7 kohm for a 105 um span, 2.7 and 2.0 times). A uniform scale of the
+estimate would not reach that tail. The repair was not changed on this.
+
 What follows
 ------------
 

@@ -273,3 +273,35 @@ and its plusarg, or by the project script or flow run.
        from the guides where many nets changed, and a second round of
        repair works on the first round's extracted wires.
      - runs top-eco-1 and top-route-6
+   * - C13
+     - In shift the three generated clocks come from ``scan_clk`` through
+       an ICG held enabled by ``test_mode``, through which OpenSTA passes no
+       rising edge. The flow's sessions timed them from the mux outputs
+       with no source latency, while the sign-off counts 50.0 ps up to
+       lclk's mux and 100.5 ps up to pclk's at SS, so the ECO read +33.4 ps
+       of hold on ``scan_in[15]`` to ``u_apb/request_clear[1]`` where the
+       sign-off read -12.7 ps.
+     - high
+     - The ECO's ``shift_slow`` step loads SS alone and sets each generated
+       clock's source latency from its ICG's clock-pin arrival and the
+       rising arcs of the ICG and the OR gate, then repairs shift hold.
+     - run top-eco-2 (the same path read -15.5 ps with the latency set);
+       the sign-off's shift hold at SS in run top-route-7
+   * - C14
+     - The partition's views carry no OCV of the partition's own tree, so
+       the top read hold 10.3 ps better than flat timing on the macro write
+       pins and at least 7 ps better on the AXI inputs (top +6.1 ps, flat
+       -4.2 and -1.1 ps at FF).
+     - medium
+     - The top's hold repairs aim at 18 ps in the tree and global-route
+       stages and at 15 ps in the ECO; the ECO's judges keep their 5 ps.
+     - runs top-eco-2 and top-route-7; ``make check-flat-timing``
+   * - C15
+     - Aimed at the middle of the 0 to 50 ps window, the routed macro write
+       clocks came 20.2 ps late to 10.2 ps early at SS: the routed chains
+       run 10 to 15 ps later than the tree stage's estimate, and each
+       macro's launching flops spread over about 17 ps.
+     - medium
+     - The tree aims the macro clocks one delay cell further ahead (50 ps
+       before the partition registers, against 25).
+     - run top-route-7; ``make check-insertion``

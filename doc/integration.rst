@@ -163,33 +163,33 @@ trees are the same in both modes, and only the mux leg differs.
 
    * - clock
      - registers behind the ports
-     - tree aimed at (run top-route-6, tree stage estimate)
+     - tree aimed at (run top-route-7, tree stage estimate)
      - latest register or macro pin of the domain, func_f / func_r (run
-       top-signoff-5)
-     - the same at FF (run top-signoff-5)
+       top-signoff-6)
+     - the same at FF (run top-signoff-6)
    * - mclk
      - each partition's registers (``chN_*``)
      - about 559 ps (pin 376 ps plus the partition's 182.7 ps)
-     - 558.8 / 558.7 ps
-     - 385.0 / 385.0 ps
+     - 555.8 / 555.4 ps
+     - 382.8 / 382.6 ps
    * - lclk
      - the top's lclk registers at the east end (``ord_*``, ``flit_*``)
      - 529 to 570 ps
-     - 581.4 / 581.4 ps
-     - 404.3 / 404.4 ps
+     - 578.6 / 578.6 ps
+     - 401.8 / 401.9 ps
    * - pclk
      - the APB registers (``apb_*``)
      - 543.9 to 546.1 ps, tapped to the top's lclk registers
-     - 629.2 / 629.2 ps
-     - 346.2 / 346.2 ps
+     - 627.9 / 627.9 ps
+     - 345.8 / 345.8 ps
 
 The port budgets below count from the mean arrival at the registers behind
 the ports, which the trees aim at the figures of the third column, so the
 other side's port registers belong at that insertion. The latest figures
-come from ``make check-insertion`` on the layout of run top-signoff-5 and
+come from ``make check-insertion`` on the layout of run top-signoff-6 and
 include the partitions' registers and the channel macros' clock pins. They
 meet the 590 ps limit on lclk and mclk, and the skew over one domain across
-the hierarchy is 41.5 ps on lclk and 33.6 ps on mclk against 100 ps. pclk
+the hierarchy is 45.5 ps on lclk and 31.7 ps on mclk against 100 ps. pclk
 is reported, not held to the limit, since the APB has its own clock pin; its
 tree is tapped for shift, where the APB's registers launch into the top's
 lclk registers.

@@ -867,8 +867,13 @@ insertion, and the taps aim the other sinks at them.
    * - the top's lclk registers
      - 25 ps before the partitions' lclk registers
    * - a channel macro's write clock
-     - 25 ps before the mclk registers of its partition, which launch its
-       write data, the middle of the 0 to 50 ps window
+     - 50 ps before the mclk registers of its partition, which launch its
+       write data. The routed chains come 10 to 15 ps later than the tree
+       stage's estimate and each macro's launching flops spread over about
+       17 ps, so aimed at the middle of the 0 to 50 ps window (25 ps) the
+       write clocks came 20.2 ps late to 10.2 ps early (top-signoff-5);
+       aimed at 50 ps, 4.8 to 38.8 ps early at SS and 20.0 to 36.6 ps at FF
+       (top-signoff-6)
    * - the APB's pclk registers
      - the top's lclk registers, for shift
 
@@ -883,7 +888,7 @@ registers came 25 ps after their mean (599.1 against 573.7 ps at SS) and
 over the 590 ps limit. The lclk
 budget therefore keeps 30 ps above the partitions' registers. On mclk
 the latest sinks are the partitions' own registers, since the top has no
-mclk register and the macros' write clocks come 25 ps earlier.
+mclk register and the macros' write clocks come earlier.
 
 .. list-table:: Insertion budget at SS (ps)
    :header-rows: 1

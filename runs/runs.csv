@@ -35,3 +35,5 @@ top-eco-1,rpk_top,eco,-29.6,-368.9,5.5,,0,,ECO route trials on top-route-5 after
 top-route-6,rpk_top,final,-36.8,-414.7,6.1,0,0,,build of commits 493818d to 1a6db05 on chan-signoff-4: macro chains with BUFx12f feeds and drivers routed with the tree; top lclk registers a delay cell early; ECO route with the east end taken off routed to 0 markers; a second ECO round stood at 2213 markers and was left out; final func_f SS -36.8 ps on 40 endpoints; 11 slew pins
 top-signoff-5,rpk_top,signoff,-36.8,-414.8,-12.7,0,0,5415,SIGNOFF OPEN with 26 checks passing and none failing (drc routing lvs clocks levels pass); open slack (setup -36.8 ps and shift SS hold -12.7 ps on scan_in[15]) electrical (11 pins) sdc (tool AXI) record; flat insertion 581.4/558.8 ps passes; write clocks up to 20.2 ps late; flat FF hold -4.2 ps on 174 macro write pins
 top-eco-2,rpk_top,eco,-42.3,-331.8,14.0,,0,,ECO of commit efd28b6 on build 8's route: hold aimed at 15 ps (2411 delay cells) and 6 detoured loads split; routed to 0 markers; func_f SS -42.3 ps on 22 endpoints against +30.3 estimated; FF hold +14.0 ps; 5 slew pins; shift SS hold cause found: generated clocks lack source latency through ICGs held by test_mode (flow +33.4 ps against sign-off -12.7 ps)
+top-route-7,rpk_top,final,-45.0,-710.6,12.5,0,0,,build 9 of commit 0159050 from the tree stage on: macro clocks aimed 50 ps early; hold repairs aim at 18/15 ps (3117 hold buffers at the tree); ECO shift_slow step with the generated clocks' source latency; long slew nets buffered halfway (36 loads); ECO route 0 markers; final func_f SS -45.0 ps on 36 endpoints; 1 slew pin
+top-signoff-6,rpk_top,signoff,-45.0,-697.5,12.5,0,0,5573,SIGNOFF OPEN with 26 checks passing and none failing (drc routing lvs clocks levels pass); open slack (setup -45.0 ps and output setup -11.3 ps on ord_ready) electrical (1 pin) sdc (tool AXI) record; shift SS hold passes; check-insertion passes (write clocks 4.8 to 38.8 ps early); flat FF hold on macro write pins +6.2 ps; flat AXI hold -0.9 ps

@@ -15,22 +15,17 @@ that holds all 33 `fakeregfile_64x64` macros. The design is described in
 **Status: the partition is signed off, the top is not.** `signoff run
 signoff/rpk_chan.toml` gives SIGNOFF PASS (run chan-signoff-4, on the
 partition with its shift clocks per pin, at 58.4% utilization). The top's
-latest sign-off is its fifth (run top-signoff-5), on the build of commit
-1a6db05 (run top-route-6): SIGNOFF OPEN with 26 checks passing and none
-failing, drc, routing, LVS, clocks and levels among them. Setup misses by
-36.8 ps in func_f at SS on 40 endpoints (57.1 ps in top-signoff-4), hold in
-shift at SS by 12.7 ps on one scan input, 11 pins are over the slew limit,
-and the port-budget check stays open as a limit of the tool on the AXI
-ports. Flat insertion now passes (581.4 ps on lclk, 558.8 ps on mclk at
-SS), but the channel macros' write clocks come up to 20.2 ps late against
-the 0 to 50 ps window. The ECO now routes the east end again from its
-guides and routed to no marker, where it stalled at 774 markers before.
-That build's final stage, GDS and picture were run by hand with the flow's
-settings after its make run was stopped (the run's record says why).
-The table's top figures come from that run and the own checks on its
-layout, and what fails at each level stands in
-[signoff/pending](signoff/pending). Later commits change only records and
-documents.
+latest sign-off is its sixth (run top-signoff-6), on the build of commit
+0159050 (run top-route-7): SIGNOFF OPEN with 26 checks passing and none
+failing, drc, routing, LVS, clocks and levels among them. Setup misses by 45.0 ps in func_f
+at SS on 35 endpoints (36.8 ps in top-signoff-5, the best of four
+attempts) and by 11.3 ps on the ord_ready output, one pin is over the slew
+limit (11 before), and the port-budget check stays open as a limit of the
+tool on the AXI ports. Shift hold at SS, the channel macros' write-clock
+window and flat hold on the macro write pins now pass. The table's top
+figures come from that run and the own checks on its layout, and what fails
+at each level stands in [signoff/pending](signoff/pending). Later commits
+change only records and documents.
 
 **RTL freeze is declared at commit 12f86d5.** One change has been made
 since, at commit 1bdbb91, with a failing test as its reason: the orphan
@@ -48,21 +43,21 @@ and it is a locked goal.
 
 | target | specification | rpk_chan | rpk_top | run |
 |---|---|---|---|---|
-| setup, SS with 5% OCV | 0 ps or better in func_f, func_r, shift | +143.9, +339.9, +826.6 ps | -36.8 ps (40 endpoints, u_release lookup_index to window), +92.3, +92.3 ps (miss) | chan-signoff-4, top-signoff-5 |
-| hold, FF | 0 ps or better in every mode | +6.4 ps in func_f and func_r, +0.3 ps in shift (70 ps between the pins' clocks) | +6.1 ps in every mode; at SS +22.2 ps, but -12.7 ps in shift on scan_in[15] (miss) | chan-signoff-4, top-signoff-5 |
-| insertion delay | under 590 ps through the mux | partition's own: mclk 166 to 190 ps, lclk 196 to 197 ps | flat: lclk 581.4 ps at a u_status class register, mclk 558.8 ps at a partition register, at SS | chan-signoff-2, `make check-insertion` on top-signoff-5 |
-| skew | 80 ps in a partition, 100 ps per domain | 24 ps | flat: lclk 41.5 ps, mclk 33.6 ps at SS; 26.1 ps inside a partition | `make check-insertion` on top-signoff-5 |
-| macro write clock | 0 to 50 ps before its partition's registers | | flat at SS: from 20.2 ps late (u_mem_ch6_0) to 10.2 ps early against the launching flops; at FF 6.9 to 22.7 ps early (miss) | `make check-insertion` on top-signoff-5 |
-| flat timing | no negative slack across the hierarchy | | func_f SS setup -36.8 ps, order port setup -2.3 ps; hold -4.2 ps at FF on 174 macro write pins; AXI input hold -1.1 ps at FF; shift port hold -11.1 ps at SS on scan_in[15] (miss) | `make check-flat-timing` on top-signoff-5 |
-| SLVT share | at most 25% per level | 12.3% | 16.9% | `make check-slvt` on chan-signoff-4 and top-signoff-5 |
+| setup, SS with 5% OCV | 0 ps or better in func_f, func_r, shift | +143.9, +339.9, +826.6 ps | -45.0 ps (35 endpoints, u_release lookup_index to window) and -11.3 ps on the ord_ready output, +126.2, +295.5 ps (miss) | chan-signoff-4, top-signoff-6 |
+| hold, FF | 0 ps or better in every mode | +6.4 ps in func_f and func_r, +0.3 ps in shift (70 ps between the pins' clocks) | +12.5 ps in every mode; at SS +31.2 ps, shift included | chan-signoff-4, top-signoff-6 |
+| insertion delay | under 590 ps through the mux | partition's own: mclk 166 to 190 ps, lclk 196 to 197 ps | flat: lclk 578.6 ps at a u_status class register, mclk 555.8 ps at a partition register, at SS | chan-signoff-2, `make check-insertion` on top-signoff-6 |
+| skew | 80 ps in a partition, 100 ps per domain | 24 ps | flat: lclk 45.5 ps, mclk 31.7 ps at SS; 26.1 ps inside a partition | `make check-insertion` on top-signoff-6 |
+| macro write clock | 0 to 50 ps before its partition's registers | | flat: 4.8 to 38.8 ps early at SS, 20.0 to 36.6 ps at FF, against the launching flops | `make check-insertion` on top-signoff-6 |
+| flat timing | no negative slack across the hierarchy | | func_f SS setup -45.0 ps, order port setup -11.1 ps (ord_ready); AXI input hold -0.9 ps at FF (miss); macro write pins +6.2 ps at FF, shift port hold +28.5 ps at SS | `make check-flat-timing` on top-signoff-6 |
+| SLVT share | at most 25% per level | 12.3% | 16.1% | `make check-slvt` on chan-signoff-4 and top-signoff-6 |
 | partition utilization | 58% | 58.4% | | `make check-utilization` on chan-signoff-4 |
-| top channels | at most 12 um | | 7.75 um from each partition to its macros, 11.69 um between the macro rows; macro-group gap in a row 28.53 um, reported | `make check-channels` on top-signoff-5 |
-| static IR drop | 3% per rail over both levels (0.6% and 2.4%), each macro at its Liberty power plus 1.2 mW | 0.246% VDD, 0.226% VSS | 2.163% VDD, 2.107% VSS; 2.410% and 2.333% over both levels | `make check-layout` on chan-signoff-4 and top-signoff-5 |
-| scan shift | every chain shifts | 2 chains, 4,945 flops | 16 chains, 43,835 flops | `make check-scan` on top-signoff-5 |
+| top channels | at most 12 um | | 7.75 um from each partition to its macros, 11.69 um between the macro rows; macro-group gap in a row 28.53 um, reported | `make check-channels` on top-signoff-6 |
+| static IR drop | 3% per rail over both levels (0.6% and 2.4%), each macro at its Liberty power plus 1.2 mW | 0.246% VDD, 0.226% VSS | 2.167% VDD, 2.110% VSS; 2.413% and 2.336% over both levels | `make check-layout` on chan-signoff-4 and top-signoff-6 |
+| scan shift | every chain shifts | 2 chains, 4,945 flops | 16 chains, 43,835 flops | `make check-scan` on top-signoff-6 |
 | release latency | at most 6 lclk cycles | | 5 cycles (6 after a long line on the same channel) | `make check-latency` |
 | sustained output | 64 bytes per lclk cycle | | 64.00 in func_f and in func_r | bench `+test=workload`, `+test=workload_r` |
 | rate switch | no pulse under half the faster period, no line lost | | shortest 0.500 ns (lclk), 0.625 ns (mclk); no line lost, duplicated or reordered | `make check-rate` |
-| DRC, LVS | no class beyond a stock block's | 0 markers, clean | DRC, routing and LVS pass | chan-signoff-4, top-signoff-5 |
+| DRC, LVS | no class beyond a stock block's | 0 markers, clean | DRC, routing and LVS pass | chan-signoff-4, top-signoff-6 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass | lines 99.71%, branches 99.63%; mutants 30 of 30 | chan-signoff-2, top-signoff-3 |
 
 The macros' Liberty is typical only, so every path through a macro carries a
@@ -75,10 +70,11 @@ as written and fails them. That item stands as a limit of the tool in
 signoff/pending, and CI accepts the early run's failure only where the
 pending list names it so. `make check-flat-timing` stands in for it: it
 times every port budget from the flat registers, the AXI ones from the
-partition copy that each port serves (AXI port setup +207.7 ps at SS and
-input hold -1.1 ps at FF on top-signoff-5's layout). The check was run
-again with signoff 1.6d on top-signoff-3's layout and in top-signoff-4 and
-top-signoff-5, with the same AXI items failing.
+partition copy that each port serves (AXI port setup +208.0 ps at SS and
+input hold -0.9 ps at FF on top-signoff-6's layout). The check was run
+again with signoff 1.6d on top-signoff-3's layout, in top-signoff-4 to
+top-signoff-6 and once more on top-signoff-5's layout in a run of its own,
+with the same AXI items failing.
 
 ## Building
 
@@ -145,6 +141,23 @@ utilization, channel and shared IR checks; `make signoff` and
 `make handoff`; the integration notes, the interface reference and the
 derivation of the main sizes in the specification.
 
+Changed since top-signoff-5, each at the cause that a report showed, and
+built in top-signoff-6 (commit 0159050, run top-route-7):
+- the tree aims the channel macros' clocks 50 ps ahead of the partition
+  registers, not 25: the routed chains come 10 to 15 ps later than the
+  tree's estimate; the write clocks now sit 4.8 to 38.8 ps early at SS
+  (20.2 ps late to 10.2 ps early before);
+- the top's hold repairs aim at 18 ps (15 in the ECO), since the
+  partition's views read hold 10.3 ps better than flat timing on the macro
+  write pins; these pins now hold flat at FF by 6.2 ps (-4.2 before);
+- the ECO has a step that repairs shift hold at SS alone with the generated
+  clocks' source latency set: through the ICGs that test_mode holds
+  enabled, OpenSTA passes no rising edge, so the flow's sessions had timed
+  those clocks from their muxes (run top-eco-2); shift hold at SS passes
+  (-12.7 ps before);
+- the ECO buffers halfway each load over 50 um from its driver that was
+  over its slew limit on the extracted wires; one slew pin is left of 11.
+
 Changed since top-signoff-4, each at the cause that a report showed, and
 built in top-signoff-5 (commit 1a6db05, run top-route-6):
 - each channel macro chain ends in a BUFx12f feed, its drivers are BUFx12f
@@ -188,26 +201,23 @@ built in top-signoff-4 (commit 6cbd08c):
   routed nets over their slew limit lose their wires for the incremental
   route (run top-route-5).
 
-Open, each in signoff/pending with its figure (run top-signoff-5):
-- setup in func_f at SS (-36.8 ps on 40 endpoints) and 11 pins over the
-  slew limit: the worst path runs from u_release's lookup index about
-  300 um upright across the status table and back, and its capture
-  register's clock comes 22.3 ps before the launch's. The ECO's estimate of
-  the nets that it changes came out 62 to 74 ps over the routed figure on
-  every route (run top-eco-1): long u_status nets whose end cells it
-  resizes lose their detoured wires from its view. Next are u_release's
-  place at the middle of the table's height, useful skew on the window
-  registers, and an estimate that keeps the detour;
-- shift hold at SS on scan_in[15] to the APB's first scan flop (-12.7 ps),
-  which the ECO's judges, with both corners loaded in one session, read as
-  +22.2 ps;
-- the macro write clock window (up to 20.2 ps late at SS) and flat hold on
-  174 macro write pins at FF (-4.2 ps): the macro chains' taps are chosen on
-  the tree stage's estimate, and the routed chains come later; a trim on
-  the routed wires comes next;
-- flat AXI input hold at FF (-1.1 ps): the partition's views carry no OCV
-  of its own tree, since write_timing_model leaves derates out; flat order
-  port setup at SS (-2.3 ps);
+Open, each in signoff/pending with its figure (run top-signoff-6):
+- setup in func_f at SS (-45.0 ps on 35 endpoints; -36.8 ps in
+  top-signoff-5 was the best of four attempts) and on the ord_ready output
+  (-11.3 ps): the worst path runs from u_release's lookup index about
+  300 um upright across the status table and back. The ECO's estimate of
+  the nets that it changes came out 47 to 74 ps over the routed figure on
+  every route; the loss sits in a tail of detoured east-end nets (runs
+  top-eco-1 and top-eco-2). Next are u_release's place at the middle of the
+  table's height, useful skew on the window registers, and an estimate
+  that keeps the detour;
+- one pin over the slew limit (input3350/A, 356.8 ps at SS), an input
+  port's buffer far from its port;
+- flat AXI input hold at FF (-0.9 ps): the SDC counts the hold budget from
+  the partition's pin plus 110 ps, the flat check from the partition copy's
+  registers, which the early derate brings about 5.5 ps earlier (not yet
+  measured); flat order port setup at SS (-11.1 ps, the same ord_ready
+  path);
 - the top's port-budget check on the AXI ports, a limit of the tool, for
   which the flat timing check stands in; the top's record, until a whole
   run passes.

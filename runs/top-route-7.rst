@@ -155,11 +155,14 @@ wire before it in the judge after the func_f step). Whether that buffer
 cost the path more than the slew it removed was not measured.
 
 AXI input hold stays at -0.9 ps flat while the top's own hold passes by
-12.5 ps: the larger hold margin did not reach these paths, so the gap
-there is not the views' missing OCV alone. The top's SDC counts the AXI
-hold budget from each partition's mclk pin plus 110 ps, the partition's
-shortest insertion at FF (``partition_insertion_short``), while the flat
-check counts it from the partition copy's own registers, which the 5%
-early derate brings about 5.5 ps earlier than 110 ps. That reading was not
-measured in this run; if it holds, the SDC's figure should carry the
-derate.
+12.5 ps, so the larger hold margin did not reach these paths. The flat
+path report (func_f, FF) shows why they differ. The flat check starts
+``ch1_rdata[54]`` at 327.2 ps, the partition copy's mean register arrival
+as the check takes it. The data reaches
+``u_chan1/u_axi_in.g_r_slot[0].data[54]`` at 384.9 ps, and that register's
+clock, behind its slot's clock gate, arrives at 375.4 ps. The top's SDC
+starts the same port at the partition's mclk pin plus 110 ps (264.4 +
+110 = 374.4 ps), 47 ps later, so the top reads this path with ample hold
+and never repairs it. Which reference the hold budget should take, and
+whether 110 ps states the partition's insertion at FF as the flat check
+counts it, was not settled in this run.

@@ -213,11 +213,12 @@ Open, each in signoff/pending with its figure (run top-signoff-6):
   that keeps the detour;
 - one pin over the slew limit (input3350/A, 356.8 ps at SS), an input
   port's buffer far from its port;
-- flat AXI input hold at FF (-0.9 ps): the SDC counts the hold budget from
-  the partition's pin plus 110 ps, the flat check from the partition copy's
-  registers, which the early derate brings about 5.5 ps earlier (not yet
-  measured); flat order port setup at SS (-11.1 ps, the same ord_ready
-  path);
+- flat AXI input hold at FF (-0.9 ps): the flat check starts the port at
+  the partition copy's mean register arrival (327.2 ps), the top's SDC at
+  the partition's pin plus 110 ps (374.4 ps), so the top reads ample hold
+  there and does not repair it; the capturing register, behind its slot's
+  clock gate, sees mclk at 375.4 ps. Flat order port setup at SS
+  (-11.1 ps, the same ord_ready path);
 - the top's port-budget check on the AXI ports, a limit of the tool, for
   which the flat timing check stands in; the top's record, until a whole
   run passes.

@@ -290,8 +290,11 @@ and its plusarg, or by the project script or flow run.
    * - C14
      - The partition's views carry no OCV of the partition's own tree, so
        the top read hold 10.3 ps better than flat timing on the macro write
-       pins and at least 7 ps better on the AXI inputs (top +6.1 ps, flat
-       -4.2 and -1.1 ps at FF).
+       pins (top +6.1 ps, flat -4.2 ps at FF). On the AXI inputs (flat
+       -1.1 ps) the gap turned out to be the hold budget's reference
+       instead: the flat check starts the port at the partition copy's
+       mean register arrival, the top's SDC at its pin plus 110 ps, 47 ps
+       later on ch1 (run top-route-7); that item is still open.
      - medium
      - The top's hold repairs aim at 18 ps in the tree and global-route
        stages and at 15 ps in the ECO; the ECO's judges keep their 5 ps.

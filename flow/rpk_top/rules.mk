@@ -16,7 +16,10 @@ export TOP_CHAN_VIEWS TOP_SDC_F TOP_SDC_R TOP_SDC_SHIFT
 TOP_ORFS := $(TOP)/orfs
 TOP_ORFS_RESULTS := $(TOP_ORFS)/results/asap7/rpk_top/base
 TOP_ORFS_REPORTS := $(TOP_ORFS)/reports/asap7/rpk_top/base
-TOP_SYNTH_LIBS = $(wildcard $(TOP_CHAN_VIEWS)/rpk_chan_slow.lib)
+# The partition's slow view is a prerequisite, not a wildcard: a wildcard is
+# read when make starts, so one clean 'make signoff' would synthesize the top
+# without the view that a second invocation then reads.
+TOP_SYNTH_LIBS = $(TOP_CHAN_VIEWS)/rpk_chan_slow.lib
 
 $(TOP)/stamps/synth: $(TOP_RTL) flow/rpk_top/config.mk $(TOP_SYNTH_LIBS) FORCE
 	$(call stamp,vt=$(KIT_VT) dont_use=$(KIT_DONT_USE) flow=$(FLOW_HOME) libs=$(TOP_SYNTH_LIBS))

@@ -102,6 +102,58 @@ proc read_wires {source {estimate 0}} {
   return $repaired
 }
 
+# The repair estimates each net that it changes from its placement, and
+# the judges estimate the nets that the repair left without wires the
+# same way, with the kit's wire R and C a micron. On build 10's route
+# (run top-route-8) that estimate came out low: the 1,292 nets that the
+# ECO left without wires were estimated at 7,757 fF of wire in all and
+# routed at 9,445 fF, 1.22 times as much; in u_status 1.36 times, in
+# u_read 1.32, in u_release 1.16 and at the top's own level 1.07. The 664
+# of them that were routed before the ECO routed at 0.97 of their figure
+# from before it, so the route does not get worse; the estimate is low
+# where the cells stand dense. The path that binds runs through u_status
+# and u_release, so the func_f step, whose setup repair works on those
+# paths, takes each estimated wire at 1.3 times the kit's figures,
+# resistance and capacitance alike (a wire's length is what the estimate
+# misses). Extracted wires are not affected. The other steps and the
+# judges keep the kit's figures: with every session scaled (run
+# top-eco-3), the top's long nets, which route at 1.07 times their
+# estimate, came out as false misses of up to -53.7 ps on u_cpl, and the
+# func_f judge moved from -53.7 to -66.7 ps across a func_r step that
+# changed 9 cells, which stopped the flow. With the func_f step alone
+# scaled, build 10's route came out of the ECO at -1.9 ps at SS on one
+# endpoint, against -56.4 ps with no scale (run top-eco-3, build 12).
+set eco_estimate_scale 1.3
+set eco_scaled_steps {func_f}
+proc scale_estimates {} {
+  if {$::step ni $::eco_scaled_steps} {
+    return
+  }
+  set scale $::eco_estimate_scale
+  set corner [sta::cmd_scene]
+  set res [est::wire_signal_resistance $corner]
+  set cap [est::wire_signal_capacitance $corner]
+  if {$res <= 0 || $cap <= 0} {
+    error "scale_estimates: no signal wire R and C set ($res, $cap)"
+  }
+  # the kit's figures are per metre in SI units; set_wire_rc takes
+  # kohm and fF a micron
+  set_wire_rc -signal -resistance [expr {$res * $scale * 1e-9}] -capacitance [expr {$cap * $scale * 1e9}]
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    set db_layer [[ord::get_db_tech] findLayer $layer]
+    set layer_res [est::layer_resistance $db_layer $corner]
+    set layer_cap [est::layer_capacitance $db_layer $corner]
+    set_layer_rc -layer $layer -resistance [expr {$layer_res * $scale * 1e-9}] -capacitance [expr {$layer_cap * $scale * 1e9}]
+  }
+  set new_res [est::wire_signal_resistance $corner]
+  set new_cap [est::wire_signal_capacitance $corner]
+  if {abs($new_res / ($res * $scale) - 1.0) > 1e-6 || abs($new_cap / ($cap * $scale) - 1.0) > 1e-6} {
+    error "scale_estimates: signal wire R and C read back as $new_res and $new_cap, not $scale times $res and $cap"
+  }
+  puts [format "eco %s: estimated wires at %.2f times the kit's R and C (signal %.4g kohm/um, %.4g fF/um)" \
+    $::step $scale [expr {$res * $scale * 1e-9}] [expr {$cap * $scale * 1e9}]]
+}
+
 proc read_mode {mode} {
   set ::clock_tree_built 1
   read_mode_sdc [dict get $::mode_sdcs $mode]
@@ -513,6 +565,7 @@ if {$step in $steps} {
   read_top_corners $session_corners
   read_db $::env(TOP_DIR)/$source.odb
   set_kit_rules
+  scale_estimates
   set_top_routing
 
   # The fill goes now and comes back after the detailed route. The
@@ -626,6 +679,7 @@ if {$step eq "judge"} {
   read_top_corners $repair_corners
   read_db $::env(TOP_DIR)/$source.odb
   set_kit_rules
+  scale_estimates
   set_top_routing
   set repaired [read_wires $source]
   read_mode $mode

@@ -4,7 +4,7 @@ PESSAC-RPK design review
 The plan was reviewed against the requirements before design work began. A
 finding was kept only when a concrete case, worked through the plan, showed
 the fault. Findings R1 to R10 come from the first review and S1 to S6 from a
-second reading of the reset and clocking plan. C1 to C16 are faults that a
+second reading of the reset and clocking plan. C1 to C17 are faults that a
 test, a flat check or a layout report found during closure, each of which
 changed the design. The specification carries
 every fix below. A later change to the architecture is reviewed in the same
@@ -322,3 +322,16 @@ and its plusarg, or by the project script or flow run.
        up the lclk tree, 50 ps before the other top registers (u_read's
        lane selects 25 ps).
      - run top-route-8; ``make check-insertion``
+   * - C17
+     - After the ECO's route, setup at SS came out 47 to 97 ps under the
+       ECO's own figure in every build: in build 10 the window paths read
+       +41.0 ps on the ECO's estimate and -56.4 ps routed. The nets that the
+       ECO changes lose their wires and are estimated from their placement,
+       and on build 10 they routed at 1.22 times that estimate, 1.36 times
+       in u_status, where the binding paths run.
+     - high
+     - The ECO's func_f step estimates the wires of the nets that it
+       changes at 1.3 times the kit's R and C a micron; the other steps
+       and the judges keep the kit's figures. On build 10's route the ECO
+       then ends at -1.9 ps at SS against -56.4 ps.
+     - run top-eco-3; the ECO's judges on extracted wires

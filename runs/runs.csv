@@ -40,3 +40,5 @@ top-signoff-6,rpk_top,signoff,-45.0,-697.5,12.5,0,0,5573,SIGNOFF OPEN with 26 ch
 top-axi-1,rpk_top,trial,,,,,,,AXI hold budget counted from the partitions' mean register arrival (partition_insertion_short 85 ps in a copy of the SDC): 5165 hold buffers at the tree stage against 3285 and 1904 of them in the port strips; flat gap 24.1 ps on ch1_rdata[54]; not adopted since the SDC moves the placement
 top-route-8,rpk_top,final,-56.4,-807.8,15.8,0,0,,build 10 from the tree on (tree of commit 84b831b; ECO of commit 92c1f78) on build 9's placement: launchers of the longest paths clocked 38.9 to 47.9 ps early; grt -18.5 ps; main route 2 markers and -96.2 ps (window -60.0 against -74.5); ECO estimate -9.3 ps with the window paths above +30; ECO route 0 markers; final func_f SS -56.4 ps on 29 endpoints; 22 slew pins; tried and not kept: order pins at the north end (-98.8 ps at the tree stage) and two trimming schemes for the early groups
 top-signoff-7,rpk_top,signoff,-56.4,-807.8,15.8,0,0,5585,SIGNOFF OPEN with 26 checks passing and none failing (drc routing lvs clocks levels pass); open slack (setup -56.4 ps; ord_ready passes) electrical (22 pins) sdc (tool AXI) record; check-insertion passes (lclk skew 74.8 ps); flat AXI hold -1.6 ps and order port setup -9.5 ps; not kept as the project's layout
+top-eco-3,rpk_top,final,-1.9,-1.9,15.0,0,0,,build 12 (ECO of commit aa39c8d on build 10's route): the func_f step estimates changed nets at 1.3 times the kit's wire R and C (routed 1.22 times the estimate on build 10; 1.36 in u_status); every session scaled was tried first and stopped at the func_r judge (-53.7 to -66.7 ps on false u_cpl misses); ECO route 0 markers; 55 slew pins in the judge; build 13 with buffers halfway along 27 long input port wires came to -11.8 ps and +0.8 ps FF hold and was not kept
+top-signoff-8,rpk_top,signoff,-1.9,-1.9,15.0,0,0,5596,SIGNOFF OPEN with 26 checks passing and none failing (drc routing lvs clocks levels pass); open slack (setup -1.9 ps on 1 endpoint; ord_ready passes) electrical (28 pins at SS and 44 at FF) sdc (tool AXI) record; check-insertion check-scan check-layout pass; flat AXI hold -1.6 ps; order ports pass flat

@@ -15,26 +15,27 @@ that holds all 33 `fakeregfile_64x64` macros. The design is described in
 **Status: the partition is signed off, the top is not.** `signoff run
 signoff/rpk_chan.toml` gives SIGNOFF PASS (run chan-signoff-4, on the
 partition with its shift clocks per pin, at 58.4% utilization). The table's
-top figures come from the top's sixth sign-off (run top-signoff-6), on the
-build of commit 0159050 (run top-route-7): SIGNOFF OPEN with 26 checks
-passing and none failing, drc, routing, LVS, clocks and levels among them.
-Setup misses by 45.0 ps in func_f at SS on 35 endpoints and by 11.3 ps on
-the ord_ready output, one pin is over the slew limit, and the port-budget
-check stays open as a limit of the tool on the AXI ports. Shift hold at SS,
-the channel macros' write-clock window and flat hold on the macro write
-pins pass.
+top figures come from the top's eighth sign-off (run top-signoff-8), on the
+flow of commit aa39c8d (build 12, run top-eco-3): SIGNOFF OPEN with 26
+checks passing and none failing, drc, routing, LVS, clocks and levels among
+them. Setup misses by 1.9 ps on one endpoint in func_f at SS (45.0 ps on 35
+in top-signoff-6); the ord_ready output, func_r and shift pass. 28 pins are
+over the slew limit at SS and 44 at FF, and the port-budget check stays
+open as a limit of the tool on the AXI ports. Flat timing still misses AXI
+input hold at FF by 1.6 ps; the order ports, shift port hold, the channel
+macros' write-clock window and flat hold on the macro write pins pass.
 
-The latest sign-off is the seventh (run top-signoff-7), the fifth attempt
-at setup: build 10 (run top-route-8), whose clock tree (commit 84b831b)
-clocks the launchers of the top's longest paths 39 to 48 ps early and whose
-ECO (commit 92c1f78) buffered the long input port wires at their heads. It
-is SIGNOFF OPEN with the same 26 checks passing and the same four open, and
-came out worse: setup -56.4 ps on 29 endpoints (ord_ready now passes) and
-22 pins over the slew limit, so the table stays on top-signoff-6, and
-top-signoff-5's -36.8 ps stays the best setup of five attempts. The flow at
-the tip keeps build 10's clock tree and reverts its ECO port buffers
-(commit 4adc367); it has not been built as it stands. What fails at each
-level stands in [signoff/pending](signoff/pending).
+The gain is in the ECO: its func_f step now estimates the wires of the nets
+that it changes at 1.3 times the kit's resistance and capacitance, as those
+nets routed on build 10 (1.22 times the estimate, 1.36 in the status
+table); on the same main route the ECO now ends at -1.9 ps, against -56.4
+ps with the kit's figures (top-signoff-7). A clean build of commit aa39c8d from an empty
+build folder (`make signoff`, build 11) gave the same partition views, the
+same top placement, tree and main route and the same ECO repair steps as
+builds 9, 10 and 12, file for file; its ECO route, sign-off and own checks
+had not ended when these figures were written, so the table rests on
+build 12's sign-off. What fails at each level stands in
+[signoff/pending](signoff/pending).
 
 **RTL freeze is declared at commit 12f86d5.** One change has been made
 since, at commit 1bdbb91, with a failing test as its reason: the orphan
@@ -52,21 +53,21 @@ and it is a locked goal.
 
 | target | specification | rpk_chan | rpk_top | run |
 |---|---|---|---|---|
-| setup, SS with 5% OCV | 0 ps or better in func_f, func_r, shift | +143.9, +339.9, +826.6 ps | -45.0 ps (35 endpoints, u_release lookup_index to window) and -11.3 ps on the ord_ready output, +126.2, +295.5 ps (miss) | chan-signoff-4, top-signoff-6 |
-| hold, FF | 0 ps or better in every mode | +6.4 ps in func_f and func_r, +0.3 ps in shift (70 ps between the pins' clocks) | +12.5 ps in every mode; at SS +31.2 ps, shift included | chan-signoff-4, top-signoff-6 |
-| insertion delay | under 590 ps through the mux | partition's own: mclk 166 to 190 ps, lclk 196 to 197 ps | flat: lclk 578.6 ps at a u_status class register, mclk 555.8 ps at a partition register, at SS | chan-signoff-2, `make check-insertion` on top-signoff-6 |
-| skew | 80 ps in a partition, 100 ps per domain | 24 ps | flat: lclk 45.5 ps, mclk 31.7 ps at SS; 26.1 ps inside a partition | `make check-insertion` on top-signoff-6 |
-| macro write clock | 0 to 50 ps before its partition's registers | | flat: 4.8 to 38.8 ps early at SS, 20.0 to 36.6 ps at FF, against the launching flops | `make check-insertion` on top-signoff-6 |
-| flat timing | no negative slack across the hierarchy | | func_f SS setup -45.0 ps, order port setup -11.1 ps (ord_ready); AXI input hold -0.9 ps at FF (miss); macro write pins +6.2 ps at FF, shift port hold +28.5 ps at SS | `make check-flat-timing` on top-signoff-6 |
-| SLVT share | at most 25% per level | 12.3% | 16.1% | `make check-slvt` on chan-signoff-4 and top-signoff-6 |
+| setup, SS with 5% OCV | 0 ps or better in func_f, func_r, shift | +143.9, +339.9, +826.6 ps | -1.9 ps (1 endpoint, u_order arrival_index through the status table to flag_dup_record), +139.7, +206.6 ps; the ord_ready output +36.1 ps (miss) | chan-signoff-4, top-signoff-8 |
+| hold, FF | 0 ps or better in every mode | +6.4 ps in func_f and func_r, +0.3 ps in shift (70 ps between the pins' clocks) | +15.0 ps in every mode; at SS +30.4 ps, +28.2 ps in shift | chan-signoff-4, top-signoff-8 |
+| insertion delay | under 590 ps through the mux | partition's own: mclk 166 to 190 ps, lclk 196 to 197 ps | flat: lclk 576.9 ps at a u_status class register, mclk 564.9 ps at a partition register, at SS | chan-signoff-2, `make check-insertion` on top-signoff-8 |
+| skew | 80 ps in a partition, 100 ps per domain | 24 ps | flat: lclk 75.6 ps (the early launchers counted in), mclk 36.5 ps at SS; 26.1 ps inside a partition | `make check-insertion` on top-signoff-8 |
+| macro write clock | 0 to 50 ps before its partition's registers | | flat: 4.9 to 39.0 ps early at SS, 19.9 to 36.9 ps at FF, against the launching flops | `make check-insertion` on top-signoff-8 |
+| flat timing | no negative slack across the hierarchy | | func_f SS setup -1.9 ps; AXI input hold -1.6 ps at FF (miss); order port setup +37.1 ps at SS, macro write pins +5.3 ps at FF, shift port hold +29.7 ps at SS | `make check-flat-timing` on top-signoff-8 |
+| SLVT share | at most 25% per level | 12.3% | 16.2% | `make check-slvt` on chan-signoff-4 and top-signoff-8 |
 | partition utilization | 58% | 58.4% | | `make check-utilization` on chan-signoff-4 |
-| top channels | at most 12 um | | 7.75 um from each partition to its macros, 11.69 um between the macro rows; macro-group gap in a row 28.53 um, reported | `make check-channels` on top-signoff-6 |
-| static IR drop | 3% per rail over both levels (0.6% and 2.4%), each macro at its Liberty power plus 1.2 mW | 0.246% VDD, 0.226% VSS | 2.167% VDD, 2.110% VSS; 2.413% and 2.336% over both levels | `make check-layout` on chan-signoff-4 and top-signoff-6 |
-| scan shift | every chain shifts | 2 chains, 4,945 flops | 16 chains, 43,835 flops | `make check-scan` on top-signoff-6 |
+| top channels | at most 12 um | | 7.75 um from each partition to its macros, 11.69 um between the macro rows; macro-group gap in a row 28.53 um, reported | `make check-channels` on top-signoff-8 |
+| static IR drop | 3% per rail over both levels (0.6% and 2.4%), each macro at its Liberty power plus 1.2 mW | 0.246% VDD, 0.226% VSS | 2.166% VDD, 2.110% VSS; 2.413% and 2.336% over both levels | `make check-layout` on chan-signoff-4 and top-signoff-8 |
+| scan shift | every chain shifts | 2 chains, 4,945 flops | 16 chains, 43,835 flops | `make check-scan` on top-signoff-8 |
 | release latency | at most 6 lclk cycles | | 5 cycles (6 after a long line on the same channel) | `make check-latency` |
 | sustained output | 64 bytes per lclk cycle | | 64.00 in func_f and in func_r | bench `+test=workload`, `+test=workload_r` |
 | rate switch | no pulse under half the faster period, no line lost | | shortest 0.500 ns (lclk), 0.625 ns (mclk); no line lost, duplicated or reordered | `make check-rate` |
-| DRC, LVS | no class beyond a stock block's | 0 markers, clean | DRC, routing and LVS pass | chan-signoff-4, top-signoff-6 |
+| DRC, LVS | no class beyond a stock block's | 0 markers, clean | DRC, routing and LVS pass | chan-signoff-4, top-signoff-8 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | pass | lines 99.71%, branches 99.63%; mutants 30 of 30 | chan-signoff-2, top-signoff-3 |
 
 The macros' Liberty is typical only, so every path through a macro carries a
@@ -81,8 +82,9 @@ pending list names it so. `make check-flat-timing` stands in for it: it
 times every port budget from the flat registers, the AXI ones from the
 partition copy that each port serves (AXI port setup +208.0 ps at SS and
 input hold -0.9 ps at FF on top-signoff-6's layout, +207.0 ps and -1.6 ps
-on top-signoff-7's). The check was run again with signoff 1.6d on
-top-signoff-3's layout, in top-signoff-4 to top-signoff-7 and once more on
+on top-signoff-7's and top-signoff-8's). The check was run again with
+signoff 1.6d on top-signoff-3's layout, in top-signoff-4 to top-signoff-8
+and once more on
 top-signoff-5's layout in a run of its own, with the same AXI items
 failing.
 
@@ -150,6 +152,24 @@ the scan shift, flat timing with port budgets, insertion and skew, SLVT,
 utilization, channel and shared IR checks; `make signoff` and
 `make handoff`; the integration notes, the interface reference and the
 derivation of the main sizes in the specification.
+
+Changed since top-signoff-7, built in top-signoff-8 (build 12, run
+top-eco-3, on build 10's main route; the flow of commit aa39c8d):
+- the ECO's func_f step estimates the wires of the nets that it changes at
+  1.3 times the kit's R and C a micron: on build 10 those nets routed at
+  1.22 times their estimate (1.36 in u_status, 1.07 at the top's own
+  level), and every ECO so far had lost 47 to 97 ps from its estimate to
+  the route. The other steps and the judges keep the kit's figures; with
+  every session scaled, the top's long nets came out as false misses and
+  a judge stopped the flow. Setup at SS -1.9 ps on one endpoint (-56.4 ps
+  before on the same main route);
+- tried and not kept (build 13): a buffer halfway along each input port
+  wire longer than 100 um (27 ports); it cost 10 ps of setup and 14 ps of
+  FF hold;
+- the top's synthesis takes the partition's slow view as a prerequisite,
+  not as a wildcard read when make starts, so that one clean `make
+  signoff` synthesizes the top as a build in two steps does (commit
+  463b3b2).
 
 Changed since top-signoff-6, built in top-signoff-7 (build 10, run
 top-route-8), which came out worse and is not the table's layout:
@@ -225,37 +245,30 @@ built in top-signoff-4 (commit 6cbd08c):
   routed nets over their slew limit lose their wires for the incremental
   route (run top-route-5).
 
-Open, each in signoff/pending with its figure (runs top-signoff-6 and
-top-signoff-7):
-- setup in func_f at SS: -45.0 ps on 35 endpoints in top-signoff-6 and
-  -56.4 ps on 29 in top-signoff-7; -36.8 ps in top-signoff-5 is the best
-  of five attempts. The worst path runs from u_release's lookup index
-  about 300 um upright across the status table and back. Clocking its
-  launchers early (run top-route-8) brought the window paths to -60.0 ps
-  at the route (-74.5 ps before) and above +30 ps on the ECO's estimate,
-  but the ECO's route lost about 97 ps on them; on earlier builds the loss
-  was 47 to 74 ps. It sits in the east end's lookup nets that the ECO
-  route takes off and routes again (runs top-eco-1, top-eco-2,
-  top-route-8): the lookup nets whose cells the ECO changes lose their
-  wires, are estimated up to a third under their routed capacitance
-  (24.7 fF against 36.6 fF on one) and come back heavier. Next are an ECO
-  estimate that never goes under a changed net's extracted figure from
-  before the ECO, and u_release's place at the middle of the table's
-  height;
-- pins over the slew limit: 1 in top-signoff-6 (input3350/A, 356.8 ps at
-  SS), 22 in top-signoff-7 (the worst on the net of a weak gate that the
-  ECO's repair cloned, and input3321/A behind a buffer put at the head of
-  a 179 um input port wire, since reverted). A long port wire needs a
-  buffer along it;
-- flat AXI input hold at FF (-0.9 ps in top-signoff-6, -1.6 ps in
-  top-signoff-7; 15 ports in top-signoff-6): the flat check counts the port from the
+Open, each in signoff/pending with its figure (run top-signoff-8):
+- setup in func_f at SS: -1.9 ps on one endpoint, from u_order's
+  arrival_index[8] through the status table's duplicate search to
+  u_order's flag_dup_record, whose clock comes 34.9 ps before its
+  launcher's (the launcher is one of the early lclk registers of run
+  top-route-8). Six attempts: -89.0, -57.1, -36.8, -45.0, -56.4 and
+  -1.9 ps (top-signoff-3 to top-signoff-8). Next: the capture off the
+  early launchers' lead, or a last ECO round on the routed database;
+- pins over the slew limit: 28 at SS, 24 at TT and 44 at FF. At SS the
+  worst (339.7 ps) sit on nets of weak gates that repair_timing cloned
+  (an OR4x1 onto 10 loads over 74 um), which the repair's slew pass, run
+  before it, does not see; at FF 34 are scan enable pins of u_release
+  behind a chain of BUFx24 repeaters with 59 to 89 loads each (345.0 ps);
+  one sits behind a long input port wire (320.7 ps). Next: a slew pass
+  after repair_timing and a scan enable tree of smaller fan-out;
+- flat AXI input hold at FF (-1.6 ps in top-signoff-7 and top-signoff-8,
+  -0.9 ps in top-signoff-6 on 15 ports): the flat check counts the port from the
   partition copy's mean register arrival, the top's SDC from the
   partition's pin plus 110 ps, and the top reads those ports 24.1 ps
   better. Counted 25 ps earlier in a trial, the tree stage's repair put in
   1,880 more hold buffers, most of them in the AXI port strips (run
   top-axi-1); that SDC change moves the placement and is untried beyond
-  the tree stage. Flat order port setup at SS: -11.1 ps on ord_ready in
-  top-signoff-6, -9.5 ps from ord_valid[1] in top-signoff-7;
+  the tree stage. Flat order port setup now passes (+37.1 ps at SS; -9.5
+  ps in top-signoff-7);
 - the top's port-budget check on the AXI ports, a limit of the tool, for
   which the flat timing check stands in; the top's record, until a whole
   run passes.

@@ -171,7 +171,9 @@ TOP_ROUTE_ITERATIONS ?= 4
 $(TOP)/stamps/route: $(TOP)/5_1_grt.odb flow/rpk_top/route.tcl $(TOP_SETTINGS) FORCE
 	$(call stamp,$(KIT_SETTINGS) $(TOP_ROUTE_ITERATIONS))
 
-$(TOP)/5_route.odb: private THREADS = 8
+# override: a THREADS given on the command line beats a target-specific
+# value, and ran this route on four threads in builds 11 to 13
+$(TOP)/5_route.odb: private override THREADS = 8
 $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call openroad_stage,flow/rpk_top/route.tcl,$(TOP)/logs/5_2_route.log,ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS))
 
@@ -234,7 +236,7 @@ $(TOP)/stamps/eco$(3)_route: $(TOP)/$(1).odb $(call top_eco_judged,$(1)) flow/rp
   flow/rpk_top/eco_route.tcl flow/rpk_top/parasitics.tcl $(TOP_SETTINGS) FORCE
 	$$(call stamp,$$(KIT_SETTINGS) $$(TOP_ECO_ROUTE_ITERATIONS) $(3))
 
-$(TOP)/$(2).odb: private THREADS = 8
+$(TOP)/$(2).odb: private override THREADS = 8
 $(TOP)/$(2).odb: $(TOP)/stamps/eco$(3)_route
 	$$(call openroad_stage,flow/rpk_top/eco.tcl,$(TOP)/logs/$(2)_route.log,ECO_STEP=route ECO_ROUND=$(3) ECO_ROUTE_ITERATIONS=$$(TOP_ECO_ROUTE_ITERATIONS))
 endef

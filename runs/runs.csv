@@ -42,3 +42,5 @@ top-route-8,rpk_top,final,-56.4,-807.8,15.8,0,0,,build 10 from the tree on (tree
 top-signoff-7,rpk_top,signoff,-56.4,-807.8,15.8,0,0,5585,SIGNOFF OPEN with 26 checks passing and none failing (drc routing lvs clocks levels pass); open slack (setup -56.4 ps; ord_ready passes) electrical (22 pins) sdc (tool AXI) record; check-insertion passes (lclk skew 74.8 ps); flat AXI hold -1.6 ps and order port setup -9.5 ps; not kept as the project's layout
 top-eco-3,rpk_top,final,-1.9,-1.9,15.0,0,0,,build 12 (ECO of commit aa39c8d on build 10's route): the func_f step estimates changed nets at 1.3 times the kit's wire R and C (routed 1.22 times the estimate on build 10; 1.36 in u_status); every session scaled was tried first and stopped at the func_r judge (-53.7 to -66.7 ps on false u_cpl misses); ECO route 0 markers; 55 slew pins in the judge; build 13 with buffers halfway along 27 long input port wires came to -11.8 ps and +0.8 ps FF hold and was not kept
 top-signoff-8,rpk_top,signoff,-1.9,-1.9,15.0,0,0,5596,SIGNOFF OPEN with 26 checks passing and none failing (drc routing lvs clocks levels pass); open slack (setup -1.9 ps on 1 endpoint; ord_ready passes) electrical (28 pins at SS and 44 at FF) sdc (tool AXI) record; check-insertion check-scan check-layout pass; flat AXI hold -1.6 ps; order ports pass flat
+chan-signoff-5,rpk_chan,signoff,143.9,0,0.3,0,0,,SIGNOFF PASS with 27 checks passing in the clean build of commit aa39c8d (build 11); the partition's layout and views are the same files as build 9's and its sign-off figures equal build 9's
+top-signoff-9,rpk_top,signoff,-1.9,-1.9,15.0,0,0,5596,clean build of commit aa39c8d (build 11; make signoff from an empty build folder; the top's sign-off on eight jobs): SIGNOFF OPEN with 26 checks passing and none failing; every figure equal to top-signoff-8's (same layout files); own checks not rerun

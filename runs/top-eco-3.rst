@@ -214,8 +214,25 @@ the main route), so that every stage ran on the inputs of commit aa39c8d.
 The partition's views, the top's placement (against build 9), its tree
 stage and its main route (against build 10) came out as the same files,
 and so did the ECO's four repair steps against build 12's. The command
-line's ``THREADS=4`` overrides the routes' own eight threads; the main
-route still gave build 10's database, routed on eight.
+line's ``THREADS=4`` overrode the routes' own eight threads (now an
+override in the flow, commit 9a5847f); the main route still gave build
+10's database, routed on eight. The ECO route gave build 12's database
+and ``final.odb`` and ``final.def`` are build 12's files; ``final.gds``
+differs from build 12's in its 238 date records alone (a record-by-record
+comparison of the two streams).
+
+- ``signoff run signoff/rpk_chan.toml``, run by ``make signoff``: SIGNOFF
+  PASS, 27 checks passing (run chan-signoff-5); its figures are those of
+  build 9's partition sign-off but for the simulation's run time.
+- ``make signoff`` was stopped as it started the top's sign-off on four
+  jobs, and ``signoff run signoff/rpk_top.toml -j 8`` was run in its place
+  on the same build.
 
 The routed layout of build 12 is in ``top-eco-3_routed.png`` beside this
 record, and is the README's picture.
+- ``signoff run signoff/rpk_top.toml -j 8`` on build 11 (run
+  top-signoff-9): SIGNOFF OPEN rpk_top, 26 checks passing, open slack,
+  electrical, sdc and record, every figure of its report equal to
+  top-signoff-8's but for the simulation's run time; drc in 2141 s.
+- The own checks were not run on build 11: its layout files are build
+  12's, on which they ran above.

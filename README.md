@@ -31,10 +31,12 @@ nets routed on build 10 (1.22 times the estimate, 1.36 in the status
 table); on the same main route the ECO now ends at -1.9 ps, against -56.4
 ps with the kit's figures (top-signoff-7). A clean build of commit aa39c8d from an empty
 build folder (`make signoff`, build 11) gave the same partition views, the
-same top placement, tree and main route and the same ECO repair steps as
-builds 9, 10 and 12, file for file; its ECO route, sign-off and own checks
-had not ended when these figures were written, so the table rests on
-build 12's sign-off. What fails at each level stands in
+same top placement, tree, main route, ECO databases and final database as
+builds 9, 10 and 12, file for file (the GDS differs in its date records
+alone). Its partition sign-off passes (run chan-signoff-5), and its top
+sign-off, run on eight jobs in place of make's four (run top-signoff-9),
+gives top-signoff-8's verdict and figures; the own checks were run on
+build 12 alone, whose layout files build 11 repeats. What fails at each level stands in
 [signoff/pending](signoff/pending).
 
 **RTL freeze is declared at commit 12f86d5.** One change has been made

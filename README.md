@@ -55,7 +55,7 @@ and it is a locked goal.
 
 | target | specification | rpk_chan | rpk_top | run |
 |---|---|---|---|---|
-| setup, SS with 5% OCV | 0 ps or better in func_f, func_r, shift | +143.9, +339.9, +826.6 ps | -1.9 ps (1 endpoint, u_order arrival_index through the status table to flag_dup_record), +139.7, +206.6 ps; the ord_ready output +36.1 ps (miss) | chan-signoff-4, top-signoff-8 |
+| setup, SS with 5% OCV | 0 ps or better in func_f, func_r, shift | +143.9, +339.9, +946.8 ps | -1.9 ps (1 endpoint, u_order arrival_index through the status table to flag_dup_record), +139.7, +206.6 ps; the ord_ready output +36.1 ps (miss) | chan-signoff-5, top-signoff-8 |
 | hold, FF | 0 ps or better in every mode | +6.4 ps in func_f and func_r, +0.3 ps in shift (70 ps between the pins' clocks) | +15.0 ps in every mode; at SS +30.4 ps, +28.2 ps in shift | chan-signoff-4, top-signoff-8 |
 | insertion delay | under 590 ps through the mux | partition's own: mclk 166 to 190 ps, lclk 196 to 197 ps | flat: lclk 576.9 ps at a u_status class register, mclk 564.9 ps at a partition register, at SS | chan-signoff-2, `make check-insertion` on top-signoff-8 |
 | skew | 80 ps in a partition, 100 ps per domain | 24 ps | flat: lclk 75.6 ps (the early launchers counted in), mclk 36.5 ps at SS; 26.1 ps inside a partition | `make check-insertion` on top-signoff-8 |

@@ -4,7 +4,7 @@ PESSAC-RPK design review
 The plan was reviewed against the requirements before design work began. A
 finding was kept only when a concrete case, worked through the plan, showed
 the fault. Findings R1 to R10 come from the first review and S1 to S6 from a
-second reading of the reset and clocking plan. C1 to C17 are faults that a
+second reading of the reset and clocking plan. C1 to C18 are faults that a
 test, a flat check or a layout report found during closure, each of which
 changed the design. The specification carries
 every fix below. A later change to the architecture is reviewed in the same
@@ -335,3 +335,22 @@ and its plusarg, or by the project script or flow run.
        and the judges keep the kit's figures. On build 10's route the ECO
        then ends at -1.9 ps at SS against -56.4 ps.
      - run top-eco-3; the ECO's judges on extracted wires
+   * - C18
+     - After the ECO (top-signoff-8) 28 pins were over the 320 ps slew
+       limit at SS and 44 at FF, setup missed by 1.9 ps, and flat AXI input
+       hold by 1.6 ps. Nets of 59 to 89 loads (the scan enables of
+       u_release, and u_status/net19871 on the missing setup path) routed as
+       one chain on M2, their loads at 330 to 345 ps behind a driver at
+       36 ps; an OR4x1 that repair_timing cloned drove 10 loads over 74 um
+       at 340 ps, after the ECO's slew pass; the top read the AXI input
+       paths 24.2 ps better than flat timing.
+     - medium
+     - The ECO's func_f step splits every net of more than 24 loads with a
+       load over 200 ps on the extracted wires into groups of at most 16,
+       each behind a buffer of its own, and runs its slew repair again after
+       repair_timing; a second ECO round repairs the pins that the first
+       round's route left over their slew limit, on extracted wires, and
+       routes them; the partitions' AXI input pins aim at 30 ps of hold at
+       the top, 15 ps over the others.
+     - run top-eco-4; the ECO's judges; the release run's sign-off and
+       ``make check-flat-timing``

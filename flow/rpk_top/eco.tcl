@@ -23,21 +23,25 @@ source flow/rpk_top/tree_settings.tcl
 # u_apb/request_clear[1]).
 set step $::env(ECO_STEP)
 set modes {func_f func_r shift}
-set step_modes [dict create func_f func_f func_r func_r shift shift shift_slow shift]
+set step_modes [dict create func_f func_f func_r func_r shift shift shift_slow shift slew func_f]
 set steps [dict keys $step_modes]
 if {$step ni [concat extract judge $steps route]} {
   error "ECO_STEP $step is none of extract, judge, [join $steps {, }] and route"
 }
-# Two rounds, each of the four repair steps and a route. The first
-# repairs the routed database, on the changed nets' estimates; the second
-# repairs what the first round's route left, on its extracted wires. The
-# flow runs the first only (flow/rpk_top/rules.mk); the second is kept for
-# trials (ECO_ROUND=2).
+# Two rounds. The first has the four repair steps and a route: it repairs
+# the routed database, on the changed nets' estimates. The second has one
+# step, slew, and a route: on the first round's extracted wires it repairs
+# only the pins that the first round's route left over their slew limit
+# (on build 15's first round, 12 pins, from 55 in build 12; below). Both
+# rounds run in the flow (flow/rpk_top/rules.mk). A second round of all
+# four steps was tried in build 8 of run top-route-6 and left out.
 set round_targets {
   1 {func_f 5_3_1_eco_func_f func_r 5_3_2_eco_func_r shift 5_3_3_eco_shift shift_slow 5_3_4_eco_shift_slow route 5_3_eco}
-  2 {func_f 5_4_1_eco_func_f func_r 5_4_2_eco_func_r shift 5_4_3_eco_shift shift_slow 5_4_4_eco_shift_slow route 5_4_eco}
+  2 {slew 5_4_1_eco_slew route 5_4_eco}
 }
 set round_starts {1 5_route 2 5_3_eco}
+# steps after which no mode has a repair step of its own to come
+set last_steps {slew}
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {![dict exists $round_targets $round]} {
   error "ECO_ROUND $round is none of [join [dict keys $round_targets] {, }]"
@@ -45,15 +49,20 @@ if {![dict exists $round_targets $round]} {
 set targets [dict get $round_targets $round]
 set sources [dict create]
 set previous [dict get $round_starts $round]
-foreach name [concat $steps route] {
+dict for {name target} $targets {
   dict set sources $name $previous
-  set previous [dict get $targets $name]
+  set previous $target
+}
+if {$step in [concat $steps route] && ![dict exists $targets $step]} {
+  error "ECO_STEP $step is not a step of round $round"
 }
 # the databases that a repair step wrote, in either round, by the step
 set repair_targets [dict create]
 dict for {number names} $round_targets {
-  foreach name $steps {
-    dict set repair_targets [dict get $names $name] $name
+  dict for {name target} $names {
+    if {$name ne "route"} {
+      dict set repair_targets $target $name
+    }
   }
 }
 # the corners that a repair step loads; the judges load both
@@ -124,7 +133,9 @@ proc read_wires {source {estimate 0}} {
 # scaled, build 10's route came out of the ECO at -1.9 ps at SS on one
 # endpoint, against -56.4 ps with no scale (run top-eco-3, build 12).
 set eco_estimate_scale 1.3
-set eco_scaled_steps {func_f}
+# The second round's slew step repairs the nets over their slew limit on
+# the same scaled estimate, for the same reason.
+set eco_scaled_steps {func_f slew}
 proc scale_estimates {} {
   if {$::step ni $::eco_scaled_steps} {
     return
@@ -362,6 +373,85 @@ proc split_detoured {loads} {
   puts "eco $::step: $split of [llength $loads] loads over their slew limit given a buffer halfway"
 }
 
+# Nets of many loads whose route runs as one long chain on the lower
+# metals. On the layout of top-signoff-8 the scan enable nets of u_release
+# were chains of BUFx24 repeaters with 59 to 89 loads each over spans of
+# about 10 by 20 um: wire26128 drove its 62 loads at 35.6 ps and they
+# received 345.0 ps at FF (12.5 fF of wire, most of it M2 at 46 ohm a um),
+# and u_status/wire19872 drove 65 loads at 35.8 ps that received up to
+# 330.1 ps, on the one setup path that missed (arrival_index[8] to
+# flag_dup_record, -1.9 ps). The repair's estimate of such a net is a
+# Steiner tree and saw neither. 86 nets of more than 24 loads had a load
+# over 200 ps on build 11's main route. Each such net, timed on its
+# extracted wires before the repair, gets its loads split into groups of
+# at most fanout_split_group by halving the set along the longer side of
+# its extent, and a buffer at the centre of each group drives that group;
+# the repair that follows sizes the buffers and the driver.
+set fanout_split_steps {func_f}
+set fanout_split_loads 24
+set fanout_split_slew 200.0
+set fanout_split_group 16
+set fanout_split_cell BUFx6f_ASAP7_75t_R
+proc group_loads {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lsort -real [lmap item $items {lindex $item 1}]]
+  set ys [lsort -real [lmap item $items {lindex $item 2}]]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -real -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [group_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] [group_loads [lrange $sorted $half end] $limit]
+}
+proc split_fanout {} {
+  if {$::step ni $::fanout_split_steps} {
+    return
+  }
+  set chosen {}
+  foreach net [get_nets -hierarchical *] {
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $loads] <= $::fanout_split_loads} {
+      continue
+    }
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1 || [llength [get_property $drivers clocks]] > 0} {
+      continue
+    }
+    set worst 0.0
+    foreach load $loads {
+      set slew [get_property $load slew_max]
+      if {![string is double -strict $slew]} {
+        error "split_fanout: no slew at [get_full_name $load]"
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst > $::fanout_split_slew} {
+      lappend chosen [list $net $loads $worst]
+    }
+  }
+  set buffers 0
+  foreach entry $chosen {
+    lassign $entry net loads worst
+    set db_net [sta::sta_to_db_net $net]
+    set items [lmap load $loads {
+      concat [list $load] [pin_centre $db_net [sta::sta_to_db_pin $load]]
+    }]
+    set groups [group_loads $items $::fanout_split_group]
+    foreach group $groups {
+      set xs [lmap item $group {lindex $item 1}]
+      set ys [lmap item $group {lindex $item 2}]
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+      insert_buffer -buffer_cell $::fanout_split_cell -load_pins [lmap item $group {lindex $item 0}] \
+        -location [list $x $y] -buffer_name eco_${::step}_fanout -net_name eco_${::step}_fanout_net
+      incr buffers
+    }
+    puts [format "eco %s: %s, %d loads, worst %.1f ps, split in %d groups" $::step [get_full_name $net] \
+      [llength $loads] $worst [llength $groups]]
+  }
+  puts "eco $::step: [llength $chosen] nets of more than $::fanout_split_loads loads with a load over $::fanout_split_slew ps split, $buffers buffers"
+}
+
 # Nets with a new, resized or moved cell on them, and nets whose pins
 # changed, lose their wires, so that the router connects them again. The
 # resizer already drops the wires of the nets that it edits.
@@ -419,6 +509,21 @@ set eco_hold_margin 5
 # register arrival. The tree's repair aims at 18 ps
 # (flow/rpk_top/tree_settings.tcl); here 15 ps is enough on extracted wires.
 set eco_hold_target 15
+# The AXI inputs of the partitions aim higher again. On the layout of
+# top-signoff-8 the top read ch1_rdata[54] to u_chan1/axi_rdata[54] at
+# +22.6 ps of hold at FF, and flat timing read the same path at -1.6 ps
+# into u_chan1's register g_r_slot[0].data[54] (every channel's rdata[54]
+# between -0.7 and -1.6 ps): the top counts the port's hold budget from
+# the partition's clock pin and its view, the flat check from the copy's
+# registers (top-signoff-6 gave 24.1 ps of difference, top-signoff-8
+# 24.2). The partition pins that the AXI ports drive therefore aim 15 ps
+# higher, at 30 ps, which leaves flat timing about 6 ps at the worst. A
+# delay cell ahead of such a pin delays the flat path by the same amount.
+set eco_axi_hold_pins {^u_chan[0-7]/axi_}
+set eco_axi_hold_target 30
+proc hold_target {name} {
+  expr {[regexp $::eco_axi_hold_pins $name] ? $::eco_axi_hold_target : $::eco_hold_target}
+}
 set judge_tolerance 1.0
 
 # The setup repair aims at the margin in both rounds. Its estimate of the
@@ -471,13 +576,18 @@ proc read_slack {source mode} {
   return $slack
 }
 
-# Endpoints short of hold in either corner, with their slack, in ps.
+# Endpoints short of their hold target in either corner, with their
+# slack, in ps.
 proc hold_misses {} {
   set misses [dict create]
   foreach path [find_timing_paths -path_delay min -scenes [dict keys $::session_corners] \
-                  -slack_max $::eco_hold_target -group_path_count 10000 -endpoint_path_count 1] {
+                  -slack_max [expr {max($::eco_hold_target, $::eco_axi_hold_target)}] \
+                  -group_path_count 10000 -endpoint_path_count 1] {
     set name [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
+    if {$slack >= [hold_target $name]} {
+      continue
+    }
     if {![dict exists $misses $name] || $slack < [dict get $misses $name]} {
       dict set misses $name $slack
     }
@@ -525,7 +635,7 @@ proc mend_hold {budgets} {
       if {$gained > 1.0} {
         set ratio [expr {max(1.0, [dict get $spent $name] / $gained)}]
       }
-      set cost [expr {($::eco_hold_target - $slack) * $ratio}]
+      set cost [expr {([hold_target $name] - $slack) * $ratio}]
       set pin [get_pins_or_ports $name]
       set budget $::budget_limit
       if {[dict exists $budgets $name]} {
@@ -616,14 +726,44 @@ if {$step in $steps} {
   set detoured {}
   if {$step eq $mode} {
     set extracted_loads [detoured_loads]
+    split_fanout
+    elapsed "fanout split"
     repair_design -slew_margin 10 -cap_margin 10
     elapsed "repair_design"
     repair_timing -setup -setup_margin $eco_setup_target -repair_tns 100
     elapsed "setup repair"
+    # repair_timing's clones and resized cells are not checked for slew:
+    # on top-signoff-8, clone25927, an OR4x1 that it made, drove 10 loads
+    # over 74 um, and they received 339.7 ps at SS. The slew repair runs
+    # again on what the setup repair left.
+    repair_design -slew_margin 10 -cap_margin 10
+    elapsed "repair_design after the setup repair"
   }
-  mend_hold $budgets
-  elapsed "hold repair"
-  if {$step eq $mode} {
+  # The second round's slew step repairs the pins over their limit on the
+  # extracted wires, and those within ECO_SLEW_MARGIN percent of it, on the
+  # scaled estimate; it repairs no timing. The margin comes from the flow
+  # (flow/rpk_top/rules.mk), so that it can change without the first
+  # round's steps. On build 15's first round 12 pins were over the limit:
+  # u_status/_15119_/A2 and nine other loads of clone26293, an OR4x1 that
+  # repair_timing made, on 10 loads over 74 um and 27.7 fF of routed wire
+  # (357.5 ps), whose estimate the repair after repair_timing had under
+  # its limit; input3334/A behind the wire of the port ord_tag[0] (391.6
+  # ps); and u_cpl/wire20607/A, 92 um from its driver, the partition
+  # output u_chan5/cpl_id[1] (321.3 ps). With no margin these were
+  # repaired and routed, and u_status/_13677_/A, left at 319.2 ps, came
+  # out of the second route at 322.2 ps beside a changed net.
+  if {$step eq "slew"} {
+    if {![info exists ::env(ECO_SLEW_MARGIN)] || ![string is double -strict $::env(ECO_SLEW_MARGIN)]} {
+      error "the slew step needs ECO_SLEW_MARGIN, a margin in percent"
+    }
+    set extracted_loads [detoured_loads]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+    elapsed "repair_design"
+  } else {
+    mend_hold $budgets
+    elapsed "hold repair"
+  }
+  if {$step eq $mode || $step eq "slew"} {
     set loads [detoured_loads]
     foreach pin $extracted_loads {
       if {[llength [get_pins -quiet $pin]] == 1} {
@@ -711,6 +851,9 @@ if {$step eq "judge"} {
       set made_by [dict get $step_modes [dict get $repair_targets $source]]
     }
     set own_step_later [expr {$made_by in $modes && [lsearch $modes $mode] > [lsearch $modes $made_by]}]
+    if {[dict exists $repair_targets $source] && [dict get $repair_targets $source] in $last_steps} {
+      set own_step_later 0
+    }
     set margins {setup 0.0 hold 0.0}
     if {$repaired} {
       set margins [list setup $eco_setup_margin hold $eco_hold_margin]

@@ -6,7 +6,7 @@ source flow/rpk_top/settings.tcl
 source flow/rpk_top/tree_settings.tcl
 
 read_top_corners $repair_corners
-read_db $::env(TOP_DIR)/5_3_eco.odb
+read_db $::env(TOP_DIR)/5_4_eco.odb
 set_kit_rules
 
 # The database and its DEF are written before extraction, which drops the

@@ -184,15 +184,22 @@ route-top: $(TOP)/5_route.odb
 # func_r, then in shift, then hold in shift with the slow corner alone
 # (eco.tcl says why), then a detailed route that also works on the main
 # route's markers. A second round on the first round's extracted wires
-# (eco.tcl's ECO_ROUND=2) is left out: in build 8 of run top-route-6 its
+# has one step, slew, which repairs the pins that the first round's route
+# left over their slew limit, and a route (eco.tcl says why). A second
+# round of all four steps was left out: in build 8 of run top-route-6 its
 # route stood at 2,213 markers at the east end, routed alone or with the
 # east end taken off. Each database is extracted in a session of its own
 # and judged in each mode against the database before it. A judge that fails stops the next step, and every
 # later step reads the setup slack that the judges wrote.
 TOP_MODES := func_f func_r shift
 TOP_ECO_ROUTE_ITERATIONS ?= 8
+# The slew step's margin, in percent of each pin's limit: on build 15 a
+# pin left at 319.2 ps came out of the second route at 322.2 ps, and 15
+# pins stood within 5% of the limit.
+TOP_ECO_SLEW_MARGIN ?= 5
 TOP_ECO_TCL = flow/rpk_top/eco.tcl flow/rpk_top/parasitics.tcl $(TOP_TREE_TCL) $(TOP_SDC)
-TOP_ECO_DBS := 5_route 5_3_1_eco_func_f 5_3_2_eco_func_r 5_3_3_eco_shift 5_3_4_eco_shift_slow 5_3_eco
+TOP_ECO_DBS := 5_route 5_3_1_eco_func_f 5_3_2_eco_func_r 5_3_3_eco_shift 5_3_4_eco_shift_slow 5_3_eco \
+  5_4_1_eco_slew 5_4_eco
 top_eco_judged = $(foreach mode,$(TOP_MODES),$(TOP)/$(1).$(mode).slack)
 
 $(addprefix $(TOP)/stamps/eco_extract_,$(TOP_ECO_DBS)): $(TOP)/stamps/eco_extract_%: $(TOP)/%.odb \
@@ -216,19 +223,23 @@ $(eval $(call top_eco_judge,5_3_2_eco_func_r,5_3_1_eco_func_f))
 $(eval $(call top_eco_judge,5_3_3_eco_shift,5_3_2_eco_func_r))
 $(eval $(call top_eco_judge,5_3_4_eco_shift_slow,5_3_3_eco_shift))
 $(eval $(call top_eco_judge,5_3_eco,5_route))
+$(eval $(call top_eco_judge,5_4_1_eco_slew,5_3_eco))
+$(eval $(call top_eco_judge,5_4_eco,5_3_eco))
 
-# repair step of a mode in a round, from its source to its target
+# repair step of a mode in a round, from its source to its target, with
+# the settings of the step, if any, as a fifth argument
 define top_eco_repair
 $(TOP)/stamps/eco$(4)_$(1): $(TOP)/$(2).odb $(TOP)/$(2).spef $(call top_eco_judged,$(2)) $(TOP_ECO_TCL) FORCE
-	$$(call stamp,$$(KIT_SETTINGS) $(4))
+	$$(call stamp,$$(KIT_SETTINGS) $(4)$(if $(5), $(5)))
 
 $(TOP)/$(3).odb: $(TOP)/stamps/eco$(4)_$(1)
-	$$(call openroad_stage,flow/rpk_top/eco.tcl,$(TOP)/logs/$(3).log,ECO_STEP=$(1) ECO_ROUND=$(4))
+	$$(call openroad_stage,flow/rpk_top/eco.tcl,$(TOP)/logs/$(3).log,ECO_STEP=$(1) ECO_ROUND=$(4)$(if $(5), $(5)))
 endef
 $(eval $(call top_eco_repair,func_f,5_route,5_3_1_eco_func_f,1))
 $(eval $(call top_eco_repair,func_r,5_3_1_eco_func_f,5_3_2_eco_func_r,1))
 $(eval $(call top_eco_repair,shift,5_3_2_eco_func_r,5_3_3_eco_shift,1))
 $(eval $(call top_eco_repair,shift_slow,5_3_3_eco_shift,5_3_4_eco_shift_slow,1))
+$(eval $(call top_eco_repair,slew,5_3_eco,5_4_1_eco_slew,2,ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN)))
 
 # route step of a round, on eight threads
 define top_eco_route
@@ -241,14 +252,15 @@ $(TOP)/$(2).odb: $(TOP)/stamps/eco$(3)_route
 	$$(call openroad_stage,flow/rpk_top/eco.tcl,$(TOP)/logs/$(2)_route.log,ECO_STEP=route ECO_ROUND=$(3) ECO_ROUTE_ITERATIONS=$$(TOP_ECO_ROUTE_ITERATIONS))
 endef
 $(eval $(call top_eco_route,5_3_4_eco_shift_slow,5_3_eco,1))
+$(eval $(call top_eco_route,5_4_1_eco_slew,5_4_eco,2))
 
 .PHONY: eco-top
-eco-top: $(call top_eco_judged,5_3_eco)
-	@grep -h "corner\|missed\|before," $(foreach mode,$(TOP_MODES),$(TOP)/reports/eco_5_3_eco_$(mode).rpt)
+eco-top: $(call top_eco_judged,5_4_eco)
+	@grep -h "corner\|missed\|before," $(foreach mode,$(TOP_MODES),$(TOP)/reports/eco_5_3_eco_$(mode).rpt $(TOP)/reports/eco_5_4_eco_$(mode).rpt)
 
 # final database, netlist and parasitics, then the timing of each mode, once
 # the ECO's judges have passed
-$(TOP)/stamps/final: $(TOP)/5_3_eco.odb $(call top_eco_judged,5_3_eco) flow/rpk_top/final.tcl flow/rpk_top/parasitics.tcl $(TOP_TREE_TCL) FORCE
+$(TOP)/stamps/final: $(TOP)/5_4_eco.odb $(call top_eco_judged,5_4_eco) flow/rpk_top/final.tcl flow/rpk_top/parasitics.tcl $(TOP_TREE_TCL) FORCE
 	$(call stamp,$(KIT_SETTINGS))
 
 $(TOP)/final.odb: $(TOP)/stamps/final

@@ -162,11 +162,13 @@ handoff:
 
 # Every level from a clean checkout to GDS, each sign-off whole, then the
 # project's own checks. The partition signs off first, since the top's
-# levels check reads its run.
+# levels check reads its run. SIGNOFF_RUN_FLAGS goes to both sign-offs:
+# --record writes their figures to runs/signoff.csv, to be committed.
+SIGNOFF_RUN_FLAGS ?=
 .PHONY: signoff
 signoff: final-chan final-top sources-top
-	$(SIGNOFF) run signoff/rpk_chan.toml -j $(THREADS) --out $(BUILD)/signoff_chan
-	$(SIGNOFF) run signoff/rpk_top.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/rpk_chan.toml -j $(THREADS) --out $(BUILD)/signoff_chan $(SIGNOFF_RUN_FLAGS)
+	$(SIGNOFF) run signoff/rpk_top.toml -j $(THREADS) $(SIGNOFF_RUN_FLAGS)
 	$(MAKE) --no-print-directory own-checks
 
 .PHONY: own-checks

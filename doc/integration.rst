@@ -10,8 +10,11 @@ the hardened ``rpk_chan``) and all 33 ``fakeregfile_64x64`` macros. The ports,
 transfer rules and registers are given in the interface description, and the
 function in the specification.
 
-The block is not signed off. The figures below are those of the latest runs,
-named with each figure, and signoff/pending lists what is still missed.
+This is release 1.0. The partition is signed off (SIGNOFF PASS). The top
+passes every check of the sign-off but the port-budget check, which stays
+open as a limit of the tool on the AXI ports (signoff/pending); the flat
+timing check that stands in for it passes. The figures below are those of
+the release run (release-1.0) unless a figure names another run.
 
 Floorplan and pins
 ------------------
@@ -165,31 +168,35 @@ trees are the same in both modes, and only the mux leg differs.
      - registers behind the ports
      - tree aimed at (run top-route-7, tree stage estimate)
      - latest register or macro pin of the domain, func_f / func_r (run
-       top-signoff-6)
-     - the same at FF (run top-signoff-6)
+       release-1.0)
+     - the same at FF (run release-1.0)
    * - mclk
      - each partition's registers (``chN_*``)
      - about 559 ps (pin 376 ps plus the partition's 182.7 ps)
-     - 555.8 / 555.4 ps
-     - 382.8 / 382.6 ps
+     - 564.9 / 564.5 ps
+     - 389.7 / 389.5 ps
    * - lclk
      - the top's lclk registers at the east end (``ord_*``, ``flit_*``)
      - 529 to 570 ps
-     - 578.6 / 578.6 ps
-     - 401.8 / 401.9 ps
+     - 578.1 / 578.1 ps
+     - 401.3 / 401.4 ps
    * - pclk
      - the APB registers (``apb_*``)
      - 543.9 to 546.1 ps, tapped to the top's lclk registers
-     - 627.9 / 627.9 ps
-     - 345.8 / 345.8 ps
+     - 629.2 / 629.2 ps
+     - 346.3 / 346.3 ps
 
 The port budgets below count from the mean arrival at the registers behind
 the ports, which the trees aim at the figures of the third column, so the
 other side's port registers belong at that insertion. The latest figures
-come from ``make check-insertion`` on the layout of run top-signoff-6 and
-include the partitions' registers and the channel macros' clock pins. They
-meet the 590 ps limit on lclk and mclk, and the skew over one domain across
-the hierarchy is 45.5 ps on lclk and 31.7 ps on mclk against 100 ps. pclk
+come from ``make check-insertion`` on the release layout and include the
+partitions' registers and the channel macros' clock pins. They meet the
+590 ps limit on lclk and mclk, and the skew over one domain across the
+hierarchy is 76.3 ps on lclk (the launchers of the top's longest paths
+are clocked up to 50 ps early on purpose) and 36.6 ps on mclk against
+100 ps, 26.1 ps inside a partition against 80 ps. Each channel macro's
+write clock comes 4.9 to 39.0 ps at SS and 19.9 to 36.9 ps at FF before
+the partition registers that launch its data. pclk
 is reported, not held to the limit, since the APB has its own clock pin; its
 tree is tapped for shift, where the APB's registers launch into the top's
 lclk registers.
@@ -449,10 +456,11 @@ runs of 603 or 604 (run top-place-2).
 A full load therefore takes 4,893 shift cycles. The macros and the eight
 synchronizer flops of the mux legs, which run on the PLL clocks, are on no
 chain. The shift constraints leave ``scan_en`` free, so they time capture
-cycles at 100 MHz as well. In the layout of run top-signoff-2, chains 8 to 14
-end at the partitions, because each ``scan_out`` still has a second driver
-from its old port buffer (signoff/pending). The stitcher is fixed and the
-layout not yet rebuilt.
+cycles at 100 MHz as well. On the release layout ``make check-scan`` traced
+and shifted all 16 chains in a zero-delay simulation of the final netlists
+of both levels: 43,835 scan flops, every one on a chain (chains 0 to 7 of
+4,893, chain 8 of 655, chains 9 to 13 of 656, chain 14 of 708 and chain 15
+of 48). Shift timing is signoff's shift mode.
 
 Power
 -----
@@ -481,27 +489,26 @@ as 0.6% in the partition and 2.4% in the top.
      - run
    * - ``rpk_chan``
      - 0.6%
-     - 0.25% on VDD, 0.23% on VSS
-     - chan-signoff-2, ``make check-ir``
+     - 0.246% on VDD, 0.226% on VSS
+     - release-1.0, ``make check-layout``
    * - ``rpk_top``
      - 2.4%
-     - 2.75% on VDD at ``u_mem_ch6_2``, 7.36% on VSS at a cell at x 295.5 um,
-       y 167.9 um (miss)
-     - top-signoff-2
+     - 2.167% on VDD, 2.110% on VSS
+     - release-1.0, ``make check-layout``
    * - both
      - 3%
-     - 3.0% on VDD (at the limit), 7.6% on VSS, the sum of the two levels'
-       worst figures
-     - chan-signoff-2, top-signoff-2
+     - 2.413% on VDD, 2.336% on VSS, the sum of the two levels' worst
+       figures
+     - release-1.0, ``make check-layout``
 
-Run top-signoff-2 judged the top against its earlier share of 2%. Against
-2.4% it still misses on both rails, and the VSS spot, at a repair buffer by
-the north partitions, is not yet traced.
+The partition's figures are those of its own sign-off in the release run,
+0.246% on VDD and 0.226% on VSS against its share of 0.6%, at
+``clkbuf_mclk_root_0``.
 
 Power is computed on the testbench's sustained workload, in func_f at the
-typical corner. The partition draws 4.69 mW (run chan-signoff-2). The top
-draws 262.5 mW (run top-signoff-1), of which 242 mW is in its macros and
-partitions, and 262.6 mW in run top-signoff-2. Each of the 33 register files
+typical corner. The partition draws 4.69 mW. The top draws 264.8 mW, of
+which 242.3 mW is in its macros and partitions (run release-1.0). Each of
+the 33 register files
 is counted at its Liberty power at the workload (about 5.0 mW) plus 1.2 mW,
 about 6.2 mW and 204.6 mW for all 33, as the locked limits set it. The IR
 target is judged at that figure.
@@ -629,8 +636,10 @@ The kit's register file model is typical only. The sign-off timing of every
 top path that starts or ends at a macro, at every corner, is therefore an
 estimate, and the top's SDC carries a 10% cell derate on
 ``fakeregfile_64x64`` in place of the missing corners. Among the worst
-figures of run top-signoff-2, the setup slack of func_f at TT (174.5 ps) and
-at FF (257.8 ps) starts at ``u_mem_ch3_0`` and is an estimate. No data path
+figures of the release run, hold at FF in every mode (+15.8 ps, from
+``u_chan5/mem_wdata[106]`` to ``u_mem_ch5_1/u_macro/wdata_in[42]``) ends at
+a macro and is an estimate; the worst setup paths of each mode and corner
+neither start nor end at one. No data path
 links a port of the top to a macro, so the top's Liberty rests on the model
 only through the macros' pin loads. The partition's files do not depend on
 it.

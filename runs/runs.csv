@@ -44,3 +44,7 @@ top-eco-3,rpk_top,final,-1.9,-1.9,15.0,0,0,,build 12 (ECO of commit aa39c8d on b
 top-signoff-8,rpk_top,signoff,-1.9,-1.9,15.0,0,0,5596,SIGNOFF OPEN with 26 checks passing and none failing (drc routing lvs clocks levels pass); open slack (setup -1.9 ps on 1 endpoint; ord_ready passes) electrical (28 pins at SS and 44 at FF) sdc (tool AXI) record; check-insertion check-scan check-layout pass; flat AXI hold -1.6 ps; order ports pass flat
 chan-signoff-5,rpk_chan,signoff,143.9,0,0.3,0,0,,SIGNOFF PASS with 27 checks passing in the clean build of commit aa39c8d (build 11); the partition's layout and views are the same files as build 9's and its sign-off figures equal build 9's
 top-signoff-9,rpk_top,signoff,-1.9,-1.9,15.0,0,0,5596,clean build of commit aa39c8d (build 11; make signoff from an empty build folder; the top's sign-off on eight jobs): SIGNOFF OPEN with 26 checks passing and none failing; every figure equal to top-signoff-8's (same layout files); own checks not rerun
+top-eco-4,rpk_top,final,1.6,0,15.8,0,0,,build 15 (ECO of commit 204b813 on build 11's main route): nets of more than 24 loads with a load over 200 ps split into groups of at most 16 (84 nets; 413 buffers); slew repair again after repair_timing; partitions' AXI input pins aimed at 30 ps of hold (572 delay cells); first round routed to +1.7 ps and 12 slew pins (55 in top-eco-3); second round (slew step on extracted wires; 5% margin; route of 20 nets; 0 markers) to +1.6 ps and 0 slew pins; with no margin one pin came out at 322.2 ps
+top-signoff-10,rpk_top,signoff,1.6,0,15.8,0,0,5690,trial build 15 signed off against the pending list of commit 204b813: SIGNOFF FAIL only because slack and electrical passed under their pending rows (nothing else failed); sdc open (tool; same six AXI items) and record open; make check-flat-timing PASS (setup +1.6 ps; AXI input hold +5.2 ps at FF; order port setup +23.9 ps); other own checks not run on build 15
+release-1.0,rpk_chan,signoff,143.9,0,0.3,0,0,3699,release run (build 14; make signoff from an empty build folder on commit a50f718's files; figures recorded with --record): SIGNOFF PASS with 26 checks passing; the partition's layout is build 11's
+release-1.0,rpk_top,signoff,1.6,0,15.8,0,0,5690,release run (build 14): SIGNOFF OPEN with 28 checks passing; open sdc only (tool; same six AXI items; make check-flat-timing stands in and passes); every own check passes; final database the same file as trial build 15's

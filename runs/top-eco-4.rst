@@ -139,3 +139,26 @@ make runs. Build 15's stamps were then rewritten by make's own stamp
 script to the files of commit 204b813, so that make took the final stage
 from there. This build is a trial; the release run builds commit 204b813
 from an empty build folder.
+
+Sign-off of build 15 (run top-signoff-10)
+-----------------------------------------
+
+``signoff run signoff/rpk_top.toml -j 4`` on build 15, against the
+pending list of commit 204b813, which still held the slack and electrical
+rows: SIGNOFF FAIL, 26 checks passing, and the two failures were that
+slack and electrical had nothing failing under their pending rows. Open:
+sdc (the limit of the tool, the same six AXI items) and record (figures
+against top-signoff-1's). Figures: setup at SS +1.6 ps in func_f
+(u_release ``g_arriving[0].chan[0]`` to ``window[57]``), +204.5 ps in
+func_r, +212.1 ps in shift, the ord_ready output +30.6 ps; hold +15.8 ps
+at FF and +39.9 ps at SS; no pin over the slew limit, the worst
+``u_read/_4657_/A`` at 319.0 ps at SS (within the second round's 5%
+margin on the extracted wires, which the slew step's repair, working on
+its estimate, left as it was) and ``u_release/_5699_/B`` at 298.2 ps at FF;
+5,689.6 um2 of cells, 264.8 mW, 914,495 um of wire, 0 DRC markers.
+
+``make check-flat-timing`` on build 15 passes: setup +1.6 ps at SS, AXI
+input hold +5.2 ps at FF (ch4_rdata[122]), AXI port setup +207.0 ps at
+SS, order port setup +23.9 ps at SS, the macro write pins' hold +5.3 ps
+at FF, shift port hold +28.6 ps at SS. The other own checks were not run
+on build 15.

@@ -596,30 +596,29 @@ For every level, mode and corner, ``make handoff-files`` loads the handed-off
 netlist, SDC and SPEF in OpenSTA alone, with the kit's Liberty of that corner
 and, for the top, the kit's register file model and the handed-off partition
 Liberty. No sign-off or project Tcl is read, and any warning after the
-Liberty is read fails the check. On the databases of runs chan-signoff-2 and
-top-signoff-2, every session loaded, and its worst setup and hold slack
-matched the sign-off's to the femtosecond except for hold in shift at the top.
+Liberty is read fails the check. ``make handoff`` was run on the release
+build (run release-1.0): every one of the 18 sessions loaded, and its worst
+setup and hold slack matched the sign-off's to the femtosecond (func_r
+setup at SS to 1 fs), except for hold in shift at SS at the top.
 
-.. list-table:: Worst hold of rpk_top in shift (run top-signoff-2)
+.. list-table:: Worst hold of rpk_top in shift at SS (run release-1.0)
    :header-rows: 1
 
-   * - corner
-     - sign-off
+   * - sign-off
      - OpenSTA on the hand-off
-     - endpoint
-   * - SS
-     - 8.1 ps
-     - 11.4 ps
-     - ``u_apb/apb_prdata[31]`` from ``scan_in[15]``
-   * - FF
-     - 3.6 ps
-     - 4.2 ps
-     - ``scan_out[15]``
+     - endpoint of the sign-off's path
+   * - 28.3 ps
+     - 39.9 ps
+     - ``u_apb/request_clear[1]`` from ``scan_in[15]``
 
-The sign-off reads the kit's SEQ Liberty with the ``when`` conditions of the
-ICG cells' arcs removed, and with that copy the session gives its figures
-exactly. The chip should time these pclk chain paths the same way, since the
-kit's files as they stand are up to 3.3 ps optimistic there.
+In shift the three generated clocks come from ``scan_clk`` through clock
+gates that ``test_mode`` holds enabled, and OpenSTA passes no rising edge
+through such a gate unless the gate's arcs lose their ``when`` conditions.
+The sign-off reads the kit's SEQ Liberty with those conditions removed and
+counts the paths from ``scan_clk``; the bare session reads the kit's files
+as they stand and misses that part of the clock path, so it reads this
+hold 11.6 ps better. The chip should time these paths the way the sign-off
+does.
 
 Both Liberty models are written in func_f, where ``scan_en`` and ``scan_in``
 are held at 0, so they carry no scan arcs, and shift must be timed on the
@@ -644,12 +643,10 @@ links a port of the top to a macro, so the top's Liberty rests on the model
 only through the macros' pin loads. The partition's files do not depend on
 it.
 
-``make handoff-files`` was run on the present databases, those that runs
-chan-signoff-2 and top-signoff-2 signed off. It refused the top's LEF and
-Liberty in ``build/rpk_top``, whose stamps name an earlier database. Those two
-views were then written from the signed-off database by the flow's abstract
-and view scripts in a separate folder, and the rule passed on them.
-``make handoff`` itself, which rewrites them in place, was not run.
+``make handoff`` itself ran on the release build: it wrote the top's LEF
+and Liberty from the signed-off database, checked that every flow view's
+stamp names the database that the sign-off read, copied the files that the
+sign-off read or wrote, and wrote a SHA256SUMS file over them.
 
 Known limits
 ------------

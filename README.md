@@ -154,14 +154,16 @@ partition, signed off; the top to GDS with its scan chains, clock trees
 and a two-round ECO on the routed database, every check of signoff but
 the port-budget check passing; the own checks (scan shift, flat timing
 with port budgets, insertion and skew, SLVT, utilization, channels,
-shared IR); `make signoff` and `make handoff`; the integration notes, the
-interface reference and the derivation of the main sizes in the
-specification; release 1.0.
+shared IR); `make signoff` and `make handoff` (both run on the release
+build); the integration notes on the release figures and the interface
+reference; release 1.0.
 
 Open: the top's port-budget check on the AXI ports, a limit of the tool
-(signoff/pending), for which `make check-flat-timing` stands in. The
-narrowest margins of the release are setup at SS (+1.6 ps) and one slew
-pin at 319.0 ps of 320.
+(signoff/pending), for which `make check-flat-timing` stands in; and the
+specification's derivation of its main sizes and margins, which still
+quotes the runs that set them (chan-signoff-2, top-route-2, top-grid-3 and
+others), not yet the release run's figures. The narrowest margins of the
+release are setup at SS (+1.6 ps) and one slew pin at 319.0 ps of 320.
 
 How the top closed, sign-off by sign-off, with the cause and the fix of
 each step: [runs/closure.rst](runs/closure.rst). Every run that decided

@@ -659,9 +659,10 @@ Partition outline
 
 The partition's core holds its routed cell area at the specification's 58%
 utilization. The floorplan takes the synthesized cell area and grows it by
-what placement, scan, repair, the clock tree and hold buffers add, which was
-26.2% on the routed partition of run chan-signoff-1 (3,712 um2 of cells
-from 2,941 um2). Each side is rounded to the nearest step. The width steps
+what placement, scan, repair, the clock tree and hold buffers add. The
+growth is a setting of 26.2%, what an earlier routed partition had added
+(run chan-signoff-1); the release layout added 26.8% (run release-1.0, in
+the table below). Each side is rounded to the nearest step. The width steps
 by 0.432 um, the grid that the site and the M3 and M5 tracks share, and the
 height by two 0.27 um rows, so that the flipped copies keep their rails. The
 die adds two grid steps at each side and four rows at the top and bottom.
@@ -674,10 +675,13 @@ die adds two grid steps at each side and four rows at the top and bottom.
      - derivation
      - value
    * - synthesized cell area A
-     - synthesis
-     - 2,941 um2
+     - synthesis (run release-1.0)
+     - 2,941.0 um2
+   * - growth g
+     - setting, from run chan-signoff-1
+     - 26.2%
    * - core area
-     - A x (1 + 0.262) / 0.58
+     - A x (1 + g) / 0.58
      - 6,399 um2
    * - core width
      - square root of the core area, to the nearest 0.432 um
@@ -688,9 +692,12 @@ die adds two grid steps at each side and four rows at the top and bottom.
    * - die
      - core plus 2 x 0.864 um, by core plus 2 x 1.080 um
      - 81.648 by 82.080 um
-
-Run chan-signoff-2 was built on this outline and reads 58.3% with
-``make check-utilization``.
+   * - routed cell area
+     - ``make check-utilization`` on the release layout (run release-1.0)
+     - 3,730 um2, A x 1.268
+   * - utilization
+     - routed cell area over the 6,387 um2 core
+     - 58.4%, within the check's half point of 58%
 
 Die outline
 ^^^^^^^^^^^
@@ -709,7 +716,7 @@ channel.
 A partition stands one row clear of its strip, and that row comes out of its
 channel to the macros, so the macro rows keep their places. The rows on both
 of a partition's edges are cut over its width, so that no rail lies half
-inside its obstruction (run top-grid-3).
+inside its obstruction (first seen in run top-grid-3).
 
 .. list-table:: Die height, from each edge to the middle
    :header-rows: 1
@@ -750,8 +757,9 @@ every flop as its scan twin and a BUFx4 port buffer for each of its ports,
 which ends near 60% once placement has buffered and repaired them. The east
 end also holds a column for the order macro and its halo outside the fence
 of the east logic, since the placer does not see a macro inside a fence.
-In the floorplan of run top-route-2 the east logic came to 3,714 um2 and the
-west end to 54 um2, so the west end is set by its 8 um minimum for pins.
+In the release build's floorplan (run release-1.0) the east logic comes to
+3,724 um2 and the west end to 54 um2, so the west end is set by its 8 um
+minimum for pins.
 
 .. list-table:: Die width, west to east
    :header-rows: 1
@@ -778,7 +786,8 @@ west end to 54 um2, so the west end is set by its 8 um minimum for pins.
      - 8.36 um, a 1.08 um halo at each side and 1 um, rounded up
    * - east logic
      - 27.216 um
-     - 3,714 um2 / 0.55 / 250.02 um = 27.01 um, rounded up
+     - 3,724 um2 / 0.55 / 250.02 um = 27.08 um, rounded up to 63 grid
+       steps
    * - pin margin, outside the core
      - 0.864 um
      - two grid steps
@@ -786,15 +795,16 @@ west end to 54 um2, so the west end is set by its 8 um minimum for pins.
      - 388.368 um
      - 386.640 um of core (895 steps) plus both margins
 
-Run top-outline records this outline, 388.368 by 252.180 um (97,939 um2),
-which the locked limits hold as the die-area goal. The floorplan measures
-the channels between the placed blocks and stops on any wider than 12 um.
-They are 4.32 um between partitions, 7.72 to 7.75 um between a partition and
-its macros and about 11.7 um between the macro rows, and each pin channel is
-12 um. Inside a row the gap between neighbouring partitions' macro groups is
-wider than the limit. A group of four macros and two pin channels is
-57.44 um wide and is centred under its 81.648 um partition, so the gap is
-81.648 - 57.44 + 4.32 = 28.53 um.
+The outline is 388.368 by 252.180 um (97,939 um2), the die-area goal of the
+specification, first recorded in run top-outline and unchanged in the
+release layout. The floorplan measures the channels between the placed
+blocks and stops on any wider than 12 um. On the release layout ``make
+check-layout`` reads 4.32 um between partitions, 7.72 to 7.75 um between a
+partition and its macros and 11.69 um between the macro rows (run
+release-1.0), and each pin channel is 12 um. Inside a row the gap between
+neighbouring partitions' macro groups is wider than the limit. A group of
+four macros and two pin channels is 57.44 um wide and is centred under its
+81.648 um partition, so the gap is 81.648 - 57.44 + 4.32 = 28.53 um.
 
 Clock tree
 ^^^^^^^^^^
@@ -851,12 +861,26 @@ Clock insertion budget
 A partition's registers lie behind the top's tree and then the partition's
 own, so the insertion limit is split at the partition's clock pin. The
 partition's share is its own insertion, which is fixed once it is hardened.
-The tree settings take it from the partition's final report as 196.5 ps on
-lclk and 182.7 ps on mclk at SS, both means, and its mclk registers span
-166.2 to 190.1 ps in run chan-signoff-2. The top takes the rest, less the
-margin that its own registers need above the partitions'. A partition's
-registers are counted at their pin's arrival plus the partition's mean
-insertion, and the taps aim the other sinks at them.
+The tree settings take it as 196.5 ps on lclk and 182.7 ps on mclk at SS,
+the means of an earlier partition's final report. The release partition's
+final report reads the figures below (run release-1.0). The top takes the
+rest, less the margin that its own registers need above the partitions'. A
+partition's registers are counted at their pin's arrival plus the
+partition's mean insertion, and the taps aim the other sinks at them.
+
+.. list-table:: The partition's own insertion, release layout (ps)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - clock
+     - SS
+     - FF
+   * - lclk
+     - 195.5 to 197.4, mean 196.3
+     - 114.5 to 116.2, mean 115.2
+   * - mclk
+     - 168.1 to 194.2, mean 184.9
+     - 110.1 to 124.0, mean 116.2
 
 .. list-table:: Tap targets at SS
    :header-rows: 1
@@ -865,15 +889,18 @@ insertion, and the taps aim the other sinks at them.
    * - sinks
      - mean arrival
    * - the top's lclk registers
-     - 25 ps before the partitions' lclk registers
+     - 25 ps before the partitions' lclk registers. On the release layout
+       their mean is 550.2 ps, about 18 ps before the partitions' (566.1 to
+       569.8 ps)
    * - a channel macro's write clock
      - 50 ps before the mclk registers of its partition, which launch its
        write data. The routed chains come 10 to 15 ps later than the tree
        stage's estimate and each macro's launching flops spread over about
-       17 ps, so aimed at the middle of the 0 to 50 ps window (25 ps) the
-       write clocks came 20.2 ps late to 10.2 ps early (top-signoff-5);
-       aimed at 50 ps, 4.8 to 38.8 ps early at SS and 20.0 to 36.6 ps at FF
-       (top-signoff-6)
+       17 ps. Aimed at the middle of the 0 to 50 ps window (25 ps), the
+       write clocks came 20.2 ps late to 10.2 ps early (run top-signoff-5).
+       Aimed at 50 ps, the release layout's write clocks come 4.9 to 39.0 ps
+       early at SS and 19.9 to 36.9 ps at FF (``make check-insertion``, run
+       release-1.0)
    * - the APB's pclk registers
      - the top's lclk registers, for shift
    * - the launchers of the top's longest paths: u_release's
@@ -882,21 +909,22 @@ insertion, and the taps aim the other sinks at them.
        the lclk reset synchronizer; u_read's lane selects
      - 50 ps before the other top registers' mean (the lane selects 25 ps),
        on leaves of their own one stage up the same tree, left untrimmed:
-       38.9 to 47.9 ps before it at the tree stage of run top-route-8, the
-       lane selects 26.8 ps
+       38.9 to 47.9 ps before it at the release build's tree stage, the lane
+       selects 26.8 ps
 
 On lclk, whichever of the top's registers and the partitions comes later
 keeps its chain at no delay, and the other is tapped to meet it. The top's
 registers aim a whole delay cell early because they spread over about 40 ps,
-with a tail of late ones. In run top-cts-1 they spread over 41.6 ps and
-their latest came 27.4 ps after the partitions' registers (568.3 against
-about 540.9 ps), with the order macro's clocks 29.8 ps after. On
+with a tail of late ones. In run top-cts-1 their latest came 27.4 ps after
+the partitions' registers (568.3 against about 540.9 ps), and on
 top-signoff-4's layout, with half a delay cell, their tail of gated
 registers came 25 ps after their mean (599.1 against 573.7 ps at SS) and
-over the 590 ps limit. The lclk
-budget therefore keeps 30 ps above the partitions' registers. On mclk
-the latest sinks are the partitions' own registers, since the top has no
-mclk register and the macros' write clocks come earlier.
+over the 590 ps limit. The lclk budget therefore keeps 30 ps above the
+partitions' registers. On the release layout the top's lclk registers span
+501.8 to 578.1 ps at SS, and their latest comes 7.2 ps after the
+partitions' latest lclk register (570.9 ps). On mclk the latest sinks are
+the partitions' own registers, since the top has no mclk register and the
+macros' write clocks come earlier.
 
 The top's longest paths start at a few lclk registers whose own inputs
 have time to spare: on top-signoff-6's layout after the ECO, the paths out
@@ -910,43 +938,67 @@ early (useful skew): each group of them leaves its leaf for a leaf of its
 own, hung one stage up the same tree. The choice counts the old leaf's
 delay, so a group can come up to about 10 ps short of its aim; trimming
 them with delay cells overshot or made the other registers later (run
-top-route-8). The top's lclk registers then span 500.7 to 573.7 ps at the
-tree stage, within the 100 ps skew limit.
+top-route-8). At the release build's tree stage the top's lclk registers
+span 500.7 to 573.7 ps, within the 100 ps skew limit.
 
-.. list-table:: Insertion budget at SS (ps)
+The top's share is what the limit leaves after the partition's insertion
+and, on lclk, the 30 ps margin, both taken from the release partition. The
+release layout's share is counted from the flat sign-off netlist and
+parasitics at SS (``make check-insertion``, run release-1.0), as the mean
+arrival at each partition's registers less the partition's own mean
+insertion. It splits only at the mux output, which the clocks reach at
+55.1 ps (lclk) and 56.2 ps (mclk) through the port buffer and the mux; the
+rest (trunk, delay chain, H-tree and pin buffer) is not split further.
+
+.. list-table:: Insertion budget at SS, from the release partition, and the release layout (ps)
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 15 15 15 15
 
    * - share
-     - lclk
-     - mclk
+     - lclk budget
+     - lclk release
+     - mclk budget
+     - mclk release
    * - top, PLL pin to a partition's clock pin (port buffer, mux, trunk,
        delay chain, H-tree and pin buffer)
-     - 363.5
-     - 399.9
+     - 363.7
+     - 369.8 to 373.5
+     - 395.8
+     - 360.2 to 370.7
    * - partition, clock pin to its registers
-     - 196.5 (mean)
-     - 190.1 (latest)
+     - 196.3 (mean)
+     - 196.3 (mean)
+     - 194.2 (latest)
+     - 194.2 (latest)
    * - the top's registers and the order macro above the partitions'
        registers
      - 30.0
+     - 7.2
      - none
-   * - limit
-     - 590
-     - 590
+     - none
+   * - latest register or macro clock pin
+     - 590 (limit)
+     - 578.1
+     - 590 (limit)
+     - 564.9
 
-In run top-cts-1 the estimate after the trees put the partitions' pins at
-about 343 to 345 ps on both clocks and the latest sink, the order macro, at
-570.7 ps. Every channel macro's write clock came 24 to 26 ps before its
-partition's registers. In run top-route-2 the estimate put the latest sink
-at 549.7 ps, but the extracted layout reached 639.8 ps on lclk, 49.8 ps over
-the limit. At that run's global route the H-tree's nets from the centre to
-the east half and on to column 2 took 108 and 102 ps, against about 30 ps
-each in the estimate, because they were detoured in the lane channel. The
-trunk, the centre and the halves now run along the north partitions' edge,
-with only the drops to the column nodes in the lane channel, and their nets
-are routed on M6 and M7. No recorded run has built them there yet, and none
-splits the top's share among the port buffer, mux, trunk and H-tree.
+On lclk the top's share comes 6.1 to 9.8 ps over its budget, and the
+margin above the partitions' registers pays for it, since the top's
+registers come only 7.2 ps after them: the latest lclk sink is 11.9 ps
+inside the limit. On mclk the top's share is 25.1 ps or more inside its
+budget.
+
+The trunk, the centre and the halves run along the north partitions'
+edge, with only the drops to the column nodes in the lane channel, and
+their nets are routed on M6 and M7. That follows run top-route-2, whose
+extracted layout reached 639.8 ps on lclk, 49.8 ps over the limit, where
+its estimate had put the latest sink at 549.7 ps: at its global route the
+H-tree's nets from the centre to the east half and on to column 2 took 108
+and 102 ps, against about 30 ps each in the estimate, because they were
+detoured in the lane channel. At the release build's tree stage the
+estimate puts the partitions' clock pins at 375.1 to 376.6 ps on both
+clocks and the order macro's clocks at 556.6 ps, and the extracted layout
+puts them about 2 to 16 ps earlier (the table above).
 
 Port budgets
 ------------
@@ -996,20 +1048,56 @@ they carry only a maximum delay of 1000 ps, the shortest running period
 The top has no mclk register of its own, since every AXI port ends in a
 partition. Each channel's AXI budgets therefore take the partition's clock
 pin as their reference and add the partition's own insertion, the longer
-(194 ps, from 166.4 to 193.7 ps at SS in run chan-route-2) for setup and the
-shorter (110 ps, from 109.8 to 124.2 ps at FF in the same run) for hold. With
-T the mclk period, an input's maximum delay is 0.4 T + 194 ps and its
-minimum 110 ps, and an output's maximum is 0.4 T - 110 ps and its minimum
--194 ps. The resized partition of run chan-signoff-2 spans 166.2 to
-190.1 ps at SS, inside the setup figure. The sign-off's port-budget check
-expects the AXI delays to count from the top's own mclk registers, which do
-not exist, so it stays open on them in run top-signoff-2. Outside shift
+(194 ps) for setup and the shorter (110 ps) for hold. Both were set from an
+earlier partition (166.4 to 193.7 ps at SS and 109.8 to 124.2 ps at FF, run
+chan-route-2). With T the mclk period, an input's maximum delay is
+0.4 T + 194 ps and its minimum 110 ps, and an output's maximum is
+0.4 T - 110 ps and its minimum -194 ps. The release partition spans 168.1
+to 194.2 ps at SS and 110.1 to 124.0 ps at FF (its final report, run
+release-1.0). The setup figure is therefore 0.2 ps short of its latest
+register, and the hold figure 0.1 ps short of its earliest. The sign-off's
+port-budget check expects the AXI delays to count from the top's own mclk
+registers, which do not exist. It stays open on them in the release run
+too, and ``make check-flat-timing`` stands in for it. That check times
+every port budget from the flat registers themselves, each AXI budget from
+the partition copy that its port serves, so neither figure enters it.
+Outside shift
 nothing samples ``scan_out``; in the functional modes its budget is 10% of
 its chain's clock period outside, against that clock's mean arrival at the
 top's registers. A budget of 0 (the whole period inside) fails the
 sign-off's port-budget check, and 20% left the partitions' mclk chains,
 whose registers come about 200 ps after the top's own mclk registers, no
 room after placement (commit 08e6202).
+
+The release layout meets every port budget in every mode at both corners.
+Flat timing (``make check-flat-timing``, run release-1.0) reads the worst
+port path of each interface as below: setup at SS, hold at FF.
+
+.. list-table:: Port budgets on the release layout, worst slack (ps)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - interface
+     - setup at SS
+     - hold at FF
+   * - AXI R and B, all eight channels
+     - +207.0 (``ch1_bvalid``, func_f)
+     - +5.2 (``ch4_rdata[122]``)
+   * - request order
+     - +23.9 (``ord_valid[1]``, func_f)
+     - +21.7
+   * - flit out and credit in
+     - +147.3 (``flit_credit``, func_f)
+     - +32.5
+   * - APB
+     - +4,777.4
+     - +18.9
+   * - ``scan_out`` in func_f and func_r
+     - +239.5
+     - +78.7
+   * - scan ports in shift
+     - +3,264.7
+     - +25.4 (+28.6 at SS)
 
 Inside the partition every budget counts from the partition's own mean
 arrival on the port's clock, and the top's wires take what the two sides
@@ -1083,19 +1171,18 @@ Power feed
 
 The top's grid has rails on M1 and M2, straps on M5 every 5.4 um, on M6
 every 10.8 um and on M7 every 5.4 um, and M5 straps 0.216 um wide every
-1.8 um over every macro. M7 is dense because the top routes few signals on
-it, while M6 carries the macro band's data buses east and is kept open for
-them. The M6 pattern starts 5.72 um from the core's edge, so that three M6
-pairs cross every macro, each crossing with four V5 cuts. The rows along
-each partition's top and bottom edge, and the row above the order macro, are
-cut over the block's width before the grid is drawn, so that no rail lies on
-a block's edge, half inside its obstruction and out of reach of any via
-(run top-grid-3). The
-chip's M8 straps cross the top's M7 straps every 43.2 um, and each crossing
-feeds the top. The sign-off's static IR drop at the top takes those 426
-points a rail as its sources, and the drop above M7 belongs to the chip.
-The partition is fed over its M5 straps from the top's M6, so its drop adds
-to the top's.
+1.8 um over every macro. M7 is dense because the top routes few signals on it,
+while M6 carries the macro band's data buses east and is kept open for them.
+The M6 pattern starts 5.72 um from the core's edge, so that three M6 pairs
+cross every macro, each crossing with four V5 cuts. The rows along each
+partition's top and bottom edge, and the row above the order macro, are cut
+over the block's width before the grid is drawn, so that no rail lies on a
+block's edge, half inside its obstruction and out of reach of any via (first
+seen in run top-grid-3). The chip's M8 straps cross the top's M7 straps
+every 43.2 um, and each crossing feeds the top. The sign-off's static IR
+drop at the top takes those 426 points a rail as its sources, and the drop
+above M7 belongs to the chip. The partition is fed over its M5 straps from
+the top's M6, so its drop adds to the top's.
 
 IR drop budget
 --------------
@@ -1122,22 +1209,38 @@ partition's own, so the limit is shared between the levels.
      - 3%
      - the feed points to any cell
 
-The partition's share is about twice its drop in run chan-route-2 (0.27% at
-4.9 mW), and the top, which holds every macro, takes the rest.
+The partition's share is about two and a half times its drop on the
+release layout (0.246% on VDD at 4.69 mW, run release-1.0), and the top,
+which holds every macro, takes the rest.
 
 The drop is judged at the sign-off's power, from the testbench's sustained
 workload in func_f at the typical corner. Each cell counts at its Liberty
-power for that activity and each partition at its own run's power (4.69 mW
-in run chan-signoff-2). Each of the 33 register files counts at its Liberty
-power plus 1.2 mW, as the locked limits set it. The Liberty power of a
-register file at the workload is about 5.0 mW (run top-grid-1), so each
-counts about 6.2 mW, more than the 1.2 mW a macro at which the limit is
-stated.
+power for that activity and each partition at its own sign-off's power
+(4.69 mW in run release-1.0). Each of the 33 register files counts at its
+Liberty power plus 1.2 mW, as the specification's limits set it. In the
+release run's top sign-off the macros and partitions take 242.3 mW of the
+top's 264.8 mW. Less the eight partitions' 37.5 mW, that leaves 204.8 mW
+for the 33 register files: 6.2 mW each, their Liberty power of about
+5.0 mW plus the 1.2 mW. That is more than the 1.2 mW a macro at which the
+limit is stated.
 
-On the layout of run chan-signoff-2, ``make check-ir`` reads 0.25% on VDD
-and 0.23% on VSS for the partition. Run top-signoff-2 read 2.75% on VDD and
-7.36% on VSS for the top, over its share on both rails, and was judged
-against an earlier share of 2%. The sum of the two levels is 3.00% on VDD,
-at the limit, and 7.59% on VSS. The trial of run top-grid-1 read 1.23% on
-VDD with 1.2 mW a macro in place of the Liberty power, and it is not a
-sign-off figure.
+.. list-table:: Static IR drop on the release layout (``make check-ir``, run release-1.0)
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - level
+     - VDD
+     - VSS
+     - share
+   * - ``rpk_chan``
+     - 0.246%
+     - 0.226%
+     - 0.6%
+   * - ``rpk_top``
+     - 2.167%
+     - 2.110%
+     - 2.4%
+   * - both
+     - 2.413%
+     - 2.336%
+     - 3% (limit)

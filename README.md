@@ -156,14 +156,16 @@ the port-budget check passing; the own checks (scan shift, flat timing
 with port budgets, insertion and skew, SLVT, utilization, channels,
 shared IR); `make signoff` and `make handoff` (both run on the release
 build); the integration notes on the release figures and the interface
-reference; release 1.0.
+reference; release 1.0; the specification's derivation of its main sizes
+and margins (partition outline, die outline, the insertion split between
+top and partition, port budgets, IR split) on the release run's figures.
 
 Open: the top's port-budget check on the AXI ports, a limit of the tool
-(signoff/pending), for which `make check-flat-timing` stands in; and the
-specification's derivation of its main sizes and margins, which still
-quotes the runs that set them (chan-signoff-2, top-route-2, top-grid-3 and
-others), not yet the release run's figures. The narrowest margins of the
-release are setup at SS (+1.6 ps) and one slew pin at 319.0 ps of 320.
+(signoff/pending), for which `make check-flat-timing` stands in. The
+narrowest margins of the release are setup at SS (+1.6 ps) and one slew
+pin at 319.0 ps of 320. On lclk the top's share of the insertion comes up
+to 9.8 ps over its budget, paid from the 30 ps margin above the
+partitions' registers (specification, Clock insertion budget).
 
 How the top closed, sign-off by sign-off, with the cause and the fix of
 each step: [runs/closure.rst](runs/closure.rst). Every run that decided

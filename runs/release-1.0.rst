@@ -123,8 +123,14 @@ Noticed
 -------
 
 - The partition's shift setup reads +826.6 ps here and in chan-signoff-4,
-  and +946.8 ps in chan-signoff-5 and build 9's sign-off, on the same
-  layout files. The cause was not looked into.
+  and +946.8 ps was quoted for chan-signoff-5 and build 9's sign-off, on
+  the same layout files. Read afterwards, the sign-off's report of the
+  release build holds both: the shift setup figure (+826.6 ps) is the
+  worse of two items, output setup to the ``rate_held`` port, and the
+  item of the paths that end at registers reads +946.8 ps (``mrst_n`` to
+  the lclk reset synchronizer). The +946.8 ps was that second item. The
+  reports of builds 11, 12 and 15, which remain, read the same two
+  figures; build 9's no longer exists.
 - The least slew margin is 1.0 ps (``u_read/_4657_/A``, 319.0 ps), a pin
   that the ECO's second round had within its 5% margin but left as it
   was, since the repair works on its estimate of the net.

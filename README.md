@@ -37,15 +37,11 @@ trial build 15's final database, which is the same file as the
 release's.
 
 The release run started at commit ccaa7f6 from an empty build folder
-(build 14). Make was restarted twice between stages, each time on a newer
-commit, and each time before the first stage that reads a file that the
-newer commit changed. The first restart was at commit 204b813, as the
-ECO began. The second was at commit a50f718, as the sign-offs began, and
-it set THREADS=8 (in place of four jobs) and SIGNOFF_RUN_FLAGS=--record.
-The stamps of the stages carry the content of their inputs, so no
-finished stage ran again; the one stage that each restart cut off (the
-main route's extraction, the partition's sign-off) ran again from its
-start. The record is in [runs/release-1.0.rst](runs/release-1.0.rst).
+(build 14). Make was restarted twice between stages, at commits 204b813
+(as the ECO began) and a50f718 (as the sign-offs began, with THREADS=8
+and SIGNOFF_RUN_FLAGS=--record); the stages are stamped by the content of
+their inputs, so no finished stage ran again. The record is in
+[runs/release-1.0.rst](runs/release-1.0.rst).
 
 **RTL freeze is declared at commit 12f86d5.** One change has been made
 since, at commit 1bdbb91, with a failing test as its reason (the orphan

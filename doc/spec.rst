@@ -863,7 +863,11 @@ own, so the insertion limit is split at the partition's clock pin. The
 partition's share is its own insertion, which is fixed once it is hardened.
 The tree settings take it as 196.5 ps on lclk and 182.7 ps on mclk at SS,
 the means of an earlier partition's final report. The release partition's
-final report reads the figures below (run release-1.0). The top takes the
+final report reads the figures below (run release-1.0). The report counts
+each register's late arrival (with the 5% late derate) from the clock edge
+at the port, through the driver that the SDC puts on it. The sign-off's
+clock-arrival figures, midway between early and late, are 13 to 15 ps
+lower (183.5 ps on lclk and 170.1 ps on mclk at SS). The top takes the
 rest, less the margin that its own registers need above the partitions'. A
 partition's registers are counted at their pin's arrival plus the
 partition's mean insertion, and the taps aim the other sinks at them.

@@ -16,13 +16,13 @@ top-signoff-1,rpk_top,signoff,-53.0,-1803,-160.2,0,180,4730,first whole sign-off
 chan-signoff-2,rpk_chan,signoff,145.8,0,6.1,0,0,3693,SIGNOFF PASS; core 79.920 x 79.920 um at 58.3% utilization; power 4.69 mW; figures recorded in runs/signoff.csv
 top-grid-1,rpk_top,grt,-375.6,-38246.9,-120.2,0,,,M6 every 4.32 um and M7 every 5.4 um; 29 overflow rounds and 972698 um of wire at global route; stopped in hold repair (769 endpoints); IR trials 7.64% to 1.75%
 top-route-2,rpk_top,final,-13.3,-23.3,4.2,0,969,66530,frozen RTL and resized partition; clock nets as clocks; pclk delay chain (shift hold +4.2 ps); ECO from -52.2 ps; markers at the lookup mux root south of its blockage; lclk sinks to 639.8 ps
-top-signoff-2,rpk_top,signoff,-13.3,-23.3,3.6,0,86,4826,18 checks pass; equiv rtl clocks electrical now pass; structure fails on scan_out port buffers (fixed in stitch.tcl, not rebuilt); 969 router markers, 71 shorts, IR 2.75%/7.36%
-top-grid-2,rpk_top,grid,,,,,,,trials on top-signoff-2 cells: partition-edge rows blocked on the band side, M6 offset 5.72 um, macro M5 0.216 um every 1.8 um; IR 2.14% VDD and 2.09% VSS against 2.75% and 7.36% (solve only; sign-off not run on it)
+top-signoff-2,rpk_top,signoff,-13.3,-23.3,3.6,0,86,4826,"18 checks pass; equiv rtl clocks electrical now pass; structure fails on scan_out port buffers (fixed in stitch.tcl, not rebuilt); 969 router markers, 71 shorts, IR 2.75%/7.36%"
+top-grid-2,rpk_top,grid,,,,,,,"trials on top-signoff-2 cells: partition-edge rows blocked on the band side, M6 offset 5.72 um, macro M5 0.216 um every 1.8 um; IR 2.14% VDD and 2.09% VSS against 2.75% and 7.36% (solve only; sign-off not run on it)"
 top-place-3,rpk_top,place,0.1,,,,,,lookup blockage from the cone after the first placement (10 um margin); cone 18.9 pins/um2 at most and 0 bins over 24 (32.0 and 23 before); strips removed and loose cells held for the placement with timing (GPL-0305 four times); repair from -496.1 ps
 top-cts-3,rpk_top,grt,-37.1,-378.4,8.0,0,,,tree along the north partitions edge with drop buffers; H-tree and top trees on M6-M7 to their leaf buffers; partition pins 375.0 to 421.8 ps routed; top lclk registers mean 598.5 and latest 631.5 ps at SS
-top-route-3,rpk_top,final,-89.0,-6487.7,4.2,0,1,,main route of the top-place-3 placement: 14 markers (commit 2b03eeb) and 16 (commit 4286538) after five passes against 1455 in top-route-2; routed func_f SS -126.6 ps; ECO func_f step +21.9 ps estimated; ECO route 1 marker; final func_f SS -89.0 ps on the u_read lane_select fan-out, hold +4.2 ps in every mode
+top-route-3,rpk_top,final,-89.0,-6487.7,4.2,0,1,,"main route of the top-place-3 placement: 14 markers (commit 2b03eeb) and 16 (commit 4286538) after five passes against 1455 in top-route-2; routed func_f SS -126.6 ps; ECO func_f step +21.9 ps estimated; ECO route 1 marker; final func_f SS -89.0 ps on the u_read lane_select fan-out, hold +4.2 ps in every mode"
 top-signoff-3,rpk_top,signoff,-89.0,-6487.7,4.2,0,0,5244,19 checks pass; structure ir drc pass (rows removed); lvs 1 short; routing 1 short and 10 rail shorts to obstructions; slack electrical clocks on the u_read lane_select fan-out; levels on the partition report predating commit 1bdbb91; IR 2.16%/2.10%; power 263.56 mW; flat skew 42.6/62.5 ps; insertion 639.9/603.4 ps; scan passes
-chan-signoff-3,rpk_chan,signoff,145.8,0,,0,0,3693,SIGNOFF PASS 27 checks on the RTL of commit 1bdbb91 (partition layout unchanged); make check-layout passes, shared IR 2.408% VDD and 2.331% VSS
+chan-signoff-3,rpk_chan,signoff,145.8,0,,0,0,3693,"SIGNOFF PASS 27 checks on the RTL of commit 1bdbb91 (partition layout unchanged); make check-layout passes, shared IR 2.408% VDD and 2.331% VSS"
 top-grid-3,rpk_top,grid,,,,,,,partitions one row clear of their strips; 17 rows on block edges cut before the grid and 76 taps removed (commit f94d2dc); a first try that cut the rails after pdngen lost their M1-M2 via arrays (PSM-0039 on 165 cells)
 top-place-4,rpk_top,place,0.6,,,,,,balanced buffer tree at each of the 16 lane selects' 256 loads; worst lane select path at placement +186.8 ps against +55.3 ps in top-place-3
 top-route-4,rpk_top,eco,-100.0,-551.4,5.4,0,4202,,global route 0 overflow 1005800 um; top lclk registers 727.6 ps mean at SS at global route (598.5 in top-cts-3) from detoured tree nets; main route 9 markers; ECO func_f SS -100.0 ps on u_chan4/sts_ready and shift FF hold -13.3 ps; ECO route stalled at 4202 markers (3431 in the east end); stopped without a final database; a macro tap trim inside the func_f step broke its timing and was taken out (commit 5e4e1c1)
@@ -30,7 +30,7 @@ top-shift-1,rpk_top,analysis,,,-33.7,,,,flat shift hold on top-signoff-3: lclk a
 top-groute-1,rpk_top,grt,-10.1,-35.3,7.9,0,,,tree nets routed alone globally and in detail ahead of the rest (commit 2a33aa6); tree guides within 1.5 um of their span; top lclk registers 550.2 ps mean at SS against 727.6 in top-route-4; repair from -344.0 ps; trials as committed (772.3 ps) and CUGR (47277 overflow) not kept
 chan-signoff-4,rpk_chan,signoff,143.9,0,0.3,0,0,3700,SIGNOFF PASS 27 checks; shift clocks per pin with 70 ps of hold uncertainty between them (commit 3ee02a9); 90 hold buffers; shift hold +0.3 ps at FF
 top-route-5,rpk_top,final,-57.1,-963.2,5.5,0,774,,build of commit 6cbd08c on chan-signoff-4: tree routed first; grt -8.8 ps; main route 40 markers; ECO estimate +29.1 ps; ECO route stalled at 774 markers at the east end's channel mouths (x 360-380 um); final func_f SS -57.1 ps on 31 endpoints; a trial keeping Vt swaps' wires (commit d90047c) ended at 1343 markers and was reverted
-top-signoff-4,rpk_top,signoff,-57.1,-963.2,5.5,0,0,5363,SIGNOFF FAIL with 22 checks passing, drc among them; lvs clocks routing levels find nothing (pending rows removed); slack electrical open; sdc open as a tool limit on the AXI budgets only; flat hold -11.0 ps on column 2's macro write pins; insertion 673.5/604.4 ps; partition shift hold passes
+top-signoff-4,rpk_top,signoff,-57.1,-963.2,5.5,0,0,5363,"SIGNOFF FAIL with 22 checks passing, drc among them; lvs clocks routing levels find nothing (pending rows removed); slack electrical open; sdc open as a tool limit on the AXI budgets only; flat hold -11.0 ps on column 2's macro write pins; insertion 673.5/604.4 ps; partition shift hold passes"
 top-eco-1,rpk_top,eco,-29.6,-368.9,5.5,,0,,ECO route trials on top-route-5 after its repair steps: east-end wires taken off routed to 0 markers in 8 passes (-44.7 ps) where the committed route stalled at 774 (-57.1); a second repair round on those wires estimated +32.3 and routed to -29.6 (east end again) or -39.7 ps (changed nets only); the estimate lost 62 to 74 ps on every route
 top-route-6,rpk_top,final,-36.8,-414.7,6.1,0,0,,build of commits 493818d to 1a6db05 on chan-signoff-4: macro chains with BUFx12f feeds and drivers routed with the tree; top lclk registers a delay cell early; ECO route with the east end taken off routed to 0 markers; a second ECO round stood at 2213 markers and was left out; final func_f SS -36.8 ps on 40 endpoints; 11 slew pins
 top-signoff-5,rpk_top,signoff,-36.8,-414.8,-12.7,0,0,5415,SIGNOFF OPEN with 26 checks passing and none failing (drc routing lvs clocks levels pass); open slack (setup -36.8 ps and shift SS hold -12.7 ps on scan_in[15]) electrical (11 pins) sdc (tool AXI) record; flat insertion 581.4/558.8 ps passes; write clocks up to 20.2 ps late; flat FF hold -4.2 ps on 174 macro write pins

@@ -294,7 +294,10 @@ and its plusarg, or by the project script or flow run.
        -1.1 ps) the gap turned out to be the hold budget's reference
        instead: the flat check starts the port at the partition copy's
        mean register arrival, the top's SDC at its pin plus 110 ps, 47 ps
-       later on ch1 (run top-route-7); that item is still open.
+       later on ch1 (run top-route-7). That gap stays, since the two count
+       from different references; C18 aims the AXI input pins 15 ps higher
+       for it, and flat AXI input hold on the release layout is +5.2 ps at
+       FF (run release-1.0).
      - medium
      - The top's hold repairs aim at 18 ps in the tree and global-route
        stages and at 15 ps in the ECO; the ECO's judges keep their 5 ps.

@@ -1,5 +1,5 @@
 chan-signoff-4: the partition with each clock pin a clock of its own in shift
-============================================================================
+=============================================================================
 
 Run top-shift-1 traced flat shift hold at the top (-49.5 ps at SS, -33.7 ps
 at FF) to the status FIFO's pointer synchronizers inside each partition: the

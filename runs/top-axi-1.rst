@@ -1,5 +1,5 @@
 top-axi-1: the AXI hold budget counted from the partitions' mean register arrival
-================================================================================
+=================================================================================
 
 ``make check-flat-timing`` on top-signoff-6's layout failed AXI input hold
 at FF by up to 0.9 ps (``ch1_rdata[54]`` to

@@ -227,12 +227,12 @@ comparison of the two streams).
 - ``make signoff`` was stopped as it started the top's sign-off on four
   jobs, and ``signoff run signoff/rpk_top.toml -j 8`` was run in its place
   on the same build.
-
-The routed layout of build 12 is in ``top-eco-3_routed.png`` beside this
-record, and is the README's picture.
 - ``signoff run signoff/rpk_top.toml -j 8`` on build 11 (run
   top-signoff-9): SIGNOFF OPEN rpk_top, 26 checks passing, open slack,
   electrical, sdc and record, every figure of its report equal to
   top-signoff-8's but for the simulation's run time; drc in 2141 s.
 - The own checks were not run on build 11: its layout files are build
   12's, on which they ran above.
+
+The routed layout of build 12 is in ``top-eco-3_routed.png`` beside this
+record. It was the README's picture until release 1.0.

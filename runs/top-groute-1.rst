@@ -1,5 +1,5 @@
 top-groute-1: the tree's nets routed ahead of the signals
-========================================================
+=========================================================
 
 In run top-route-4 the top's lclk registers came out about 130 ps later
 than the tree stage aimed, since the global router detoured the trunk's

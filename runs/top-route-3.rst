@@ -40,7 +40,7 @@ of the 1,455 lay in the lookup cone's root at x 370 to 390, y 70 to 100 um.
 The ECO's route repairs what is left.
 
 Timing on extracted wires (commit 4286538, then ab78e8e for the ECO)
--------------------------------------------------------------------
+--------------------------------------------------------------------
 
 The build of commit 4286538 routed the same placement with 18,879, 3,786,
 3,094, 83 and 16 markers over its five passes. On its extracted wires,

@@ -1,5 +1,5 @@
 top-route-5: the top with its tree routed first, to GDS
-======================================================
+=======================================================
 
 Build 6 of the session: the top of commit 6cbd08c on the partition of run
 chan-signoff-4, every stage from the floorplan on (the partition's views

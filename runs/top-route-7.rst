@@ -1,5 +1,5 @@
 top-route-7: macro clocks one delay cell earlier, hold margins for the views, and the ECO's shift step at SS
-==========================================================================================================
+============================================================================================================
 
 The top rebuilt from its clock tree on, with the flow of commit 0159050,
 and signed off as top-signoff-6. It answers the misses of top-signoff-5

@@ -276,6 +276,24 @@ clean-chan:
 -include mk/scan.mk
 -include mk/flat.mk
 
+# documents and run records: every reStructuredText file parses without a
+# warning and every CSV row has its header's fields; the cases under
+# tests/cases/docs must fail it
+DOC_FILES = $(wildcard doc/*.rst runs/*.rst runs/*.csv)
+DOC_BAD_CASES = $(wildcard tests/cases/docs/*)
+DOCS_PYTHON ?= python3
+
+.PHONY: check-docs
+check-docs:
+	$(DOCS_PYTHON) tests/docs/check_docs.py $(DOC_FILES)
+	@for case in $(DOC_BAD_CASES); do \
+	  if $(DOCS_PYTHON) tests/docs/check_docs.py $$case > /dev/null; then \
+	    echo "check-docs: $$case passed, and it must fail"; exit 1; \
+	  fi; \
+	  echo "check-docs: $$case fails, as it must"; \
+	done
+	@[ -n "$(DOC_BAD_CASES)" ] || { echo "check-docs: no bad case found"; exit 1; }
+
 # CI of a landing: signoff's function checks on both levels, the partition
 # through placement with its floorplan check, the top's synthesis, and
 # signoff's early run on each level

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# landing checks: signoff's function checks, the partition flow through
-# placement with its floorplan check, and signoff's early run on each level
+# landing checks: signoff's function checks, the documents' check, the
+# partition flow through placement with its floorplan check, and signoff's
+# early run on each level
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -80,6 +81,7 @@ top_early() {
 # the function checks run beside the flow
 step top_function function_checks &
 function_pid=$!
+step docs make check-docs
 step chan_function partition_function
 step flow flow_checks
 step chan_early chan_early

@@ -95,7 +95,8 @@ The tools that the project needs are those of the machine image: the
 `signoff` command (1.6d), OpenROAD with OpenSTA, OpenROAD-flow-scripts with
 its asap7 platform (in `$FLOW_HOME`), Yosys with `read_slang`, Verilator,
 Icarus Verilog and KLayout. `make model` also needs rumur (Debian package
-`rumur`). Nothing is fetched at build time. `build/` is where every result
+`rumur`), and `make check-docs` the docutils module of Python (Debian
+package `python3-docutils`, which CI installs where it is missing). Nothing is fetched at build time. `build/` is where every result
 goes, and `make` rebuilds it from the committed files.
 
 | target | what it does |
@@ -108,9 +109,10 @@ goes, and `make` rebuilds it from the committed files.
 | `make signoff` | both levels to GDS, `signoff run` on each, whole, then every own check (`make own-checks`); `SIGNOFF_RUN_FLAGS=--record` records the sign-offs' figures in runs/signoff.csv (about five hours on a clean checkout) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both levels, under `build/handoff` |
 | `make check-scan`, `check-flat-timing`, `check-insertion`, `check-layout` | the own checks of the layouts |
+| `make check-docs` | every document and run record parses as reStructuredText without a warning, and every row of the runs tables has its header's fields; the bad cases under tests/cases/docs must fail it |
 
 `make ci` runs signoff's lock, design, bench, coverage and mutants checks,
-the partition's synthesis and placement with the floorplan and scan check,
+the documents' check, the partition's synthesis and placement with the floorplan and scan check,
 the top's synthesis and `signoff run --early` on both levels. It ends with a
 line `N passed, N failed`. An early run ignores the pending list, so CI lets
 an early failure pass only where signoff/pending names that check a limit

@@ -49,3 +49,5 @@ top-signoff-10,rpk_top,signoff,1.6,0,15.8,0,0,5690,trial build 15 signed off aga
 release-1.0,rpk_chan,signoff,143.9,0,0.3,0,0,3699,release run (build 14; make signoff from an empty build folder on commit a50f718's files; figures recorded with --record): SIGNOFF PASS with 26 checks passing; the partition's layout is build 11's
 release-1.0,rpk_top,signoff,1.6,0,15.8,0,0,5690,release run (build 14): SIGNOFF OPEN with 28 checks passing; open sdc only (tool; same six AXI items; make check-flat-timing stands in and passes); every own check passes; final database the same file as trial build 15's
 sdc-retry-1,rpk_top,signoff,,,,,,,signoff 1.6d with --only sdc on the release layout (build 14) at commit 08c511e: SIGNOFF PARTIAL; the same six AXI items fail as in every sign-off since top-signoff-3 ([0.11; 0.694] ns in func_f against min at most 0 and max at least 0.5); the pending row stays a tool row
+release-1.0-repeat,rpk_chan,signoff,143.9,0,0.3,0,0,3699,"make signoff once, without a restart, in a clean clone of commit f93b51c with an empty build folder (build 16): SIGNOFF PASS with 27 checks passing, the record check among them; every database and view the same file as the release's"
+release-1.0-repeat,rpk_top,signoff,1.6,0,15.8,0,0,5690,"same run: SIGNOFF OPEN with 29 checks passing (record among them); open sdc only (tool; same six AXI items); every own check passes; every database the same file as the release's, each GDS differing only in its date records"

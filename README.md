@@ -43,6 +43,16 @@ and SIGNOFF_RUN_FLAGS=--record); the stages are stamped by the content of
 their inputs, so no finished stage ran again. The record is in
 [runs/release-1.0.rst](runs/release-1.0.rst).
 
+The release was built again in one run, without a restart, from an empty
+build folder on commit f93b51c, which changes no file that the flow
+reads (run release-1.0-repeat, build 16). Every database, netlist and
+view came out the same file as the release's, each GDS differing only in
+its date records. The sign-offs' record check, which compares every
+figure with those that the release run recorded, passes on both levels:
+`rpk_chan` SIGNOFF PASS (27 checks), `rpk_top` SIGNOFF OPEN with sdc
+alone open (29 checks passing). Every own check passes again. The record
+is in [runs/release-1.0-repeat.rst](runs/release-1.0-repeat.rst).
+
 **RTL freeze is declared at commit 12f86d5.** One change has been made
 since, at commit 1bdbb91, with a failing test as its reason (the orphan
 flag, as the status table of the specification requires); both levels'
@@ -53,7 +63,8 @@ outline at freeze is 388.368 by 252.180 um (97,939 um2), given in
 ## Targets and results
 
 Every figure comes from run release-1.0: signoff's report, or the own
-check named in the last column, run in the release build.
+check named in the last column, run in the release build. Run
+release-1.0-repeat read every one of them again, the same.
 
 | target | specification | rpk_chan | rpk_top | run |
 |---|---|---|---|---|
@@ -86,7 +97,8 @@ delays as written and fails them. That is the one open row of
 signoff/pending, a limit of the tool; CI accepts the early run's failure
 only where the pending list names it so, and `make check-flat-timing`
 stands in for it. It was tried again in every sign-off of the top since
-top-signoff-3, the release run's among them, with the same six items
+top-signoff-3, the release run's and its repeat's among them, and once
+alone on the release layout (run sdc-retry-1), with the same six items
 failing.
 
 ## Building

@@ -118,7 +118,7 @@ goes, and `make` rebuilds it from the committed files.
 | `make checks` | the four-state reset, rate-switch and release-latency simulations |
 | `make final-chan` | the partition from RTL to GDS and its views |
 | `make final-top` | the top from RTL to GDS (about three hours on 4 and 8 threads) |
-| `make signoff` | both levels to GDS, `signoff run` on each, whole, then every own check (`make own-checks`); `SIGNOFF_RUN_FLAGS=--record` records the sign-offs' figures in runs/signoff.csv (about five hours on a clean checkout) |
+| `make signoff` | both levels to GDS, `signoff run` on each, whole, then every own check (`make own-checks`); `SIGNOFF_RUN_FLAGS=--record` records the sign-offs' figures in runs/signoff.csv (3 h 33 min on a clean checkout with THREADS=4 and the sign-offs on eight jobs, run release-1.0-repeat) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both levels, under `build/handoff` |
 | `make check-scan`, `check-flat-timing`, `check-insertion`, `check-layout` | the own checks of the layouts |
 | `make check-docs` | every document and run record parses as reStructuredText without a warning, and every row of the runs tables has its header's fields; the bad cases under tests/cases/docs must fail it |

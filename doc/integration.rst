@@ -376,8 +376,8 @@ description, section Rate change.
      - SDC in force
    * - 1
      - The link layer sets ``rate_req`` to the new rate and keeps it steady
-       until step 6 is done. It sends no record and no credit while
-       ``ord_ready`` is low.
+       until step 6 is done. It sends no record while ``ord_ready`` is low,
+       and no credit from this step until it sees ``rate_idle`` low at step 5.
      -
      - the old mode
    * - 2

@@ -229,8 +229,10 @@ is the older record. Either lane may be valid alone (``ord_valid`` of 2'b01 or
 synchronized resets), so no input reaches it within the cycle. It is high
 when the top's lclk logic has been out of reset for two edges and its lclk
 copy of ``mrst_n`` for three, no entry is stale, no rate change holds and the
-order queue can take two records. It can therefore fall for a few cycles in
-normal traffic.
+staging FIFO in front of the order macro has room for two records. Outside the
+resets, stale entries and rate changes it therefore falls for exactly one cycle
+at a time, since no record is taken in that cycle and the staging FIFO then
+has room again.
 
 A taken record sets the expected bit of table entry ``chan*32 + entry`` and
 joins the order queue. Lines leave in the order in which their records were
@@ -524,9 +526,10 @@ the credits returned since the lclk reset.
 A credit is counted at every edge at which the top's lclk logic is out of
 reset, whatever the state of ``ord_ready``, and is ignored while that logic
 is in reset. The link layer returns its initial credits (at most 16) after
-``ord_ready`` first rises following ``lrst_n``, and returns credits only in
-cycles in which ``ord_ready`` is high, which keeps them out of every rate
-change. ``STATE`` shows the counter, which leads the port by the four edges
+``ord_ready`` first rises following ``lrst_n``. After its initial credits the
+link layer may return a credit in any cycle, whatever ``ord_ready`` is, except
+from step 1 of a rate change until it sees ``rate_idle`` low at step 5.
+``STATE`` shows the counter, which leads the port by the four edges
 between release and output.
 
 Rate change
@@ -684,7 +687,8 @@ What each reset does alone at the ports
        normally.
 
 A record taken after ``mrst_n`` falls and before ``ord_ready`` falls leaves as
-a lost line. After ``lrst_n`` an entry stays stale until a status for it
+a lost line. A record taken after ``lrst_n`` falls and before ``ord_ready``
+falls becomes stale like any other, so the link layer issues its read. After ``lrst_n`` an entry stays stale until a status for it
 arrives, which is dropped and counted in ``ORPHANS``, or until the top's lclk
 copy of ``mrst_n`` releases, which frees all stale entries. They are kept
 until that release so that a late status popped before the partitions enter
@@ -928,7 +932,7 @@ rises with the line in question.
      - one record, on lane 1
    * - records that fall into two words of the order macro
      - taken as any others, in order. The later one waits in the staging
-       FIFO, which can lower ``ord_ready`` for a few cycles.
+       FIFO, which can lower ``ord_ready`` for one cycle.
    * - one tag on several records, or one RID on several channels
      - tags are not checked, and each record's line leaves with its own tag.
        The same RID on two channels names two entries.
@@ -1001,7 +1005,7 @@ rises with the line in question.
      - counted like any other, since the word took its credit at its release
        four edges earlier
    * - a credit returned while ``ord_ready`` is low, outside the lclk reset
-     - counted. The rule under Credits keeps the link layer from doing this.
+     - counted
    * - a credit returned while the top's lclk reset is asserted
      - ignored
 

@@ -165,8 +165,8 @@ asynchronous to lclk and synchronized on entry.
    ``rate_held`` has fallen, so a stale answer never counts for the next
    change.
 
-Credits are not touched by a rate change. The link layer may return credits
-only before step 2 and after step 5.
+Credits are not touched by a rate change. The link layer returns no credit
+from step 1 until it sees ``rate_idle`` low at step 5.
 
 Resets
 ------
@@ -603,6 +603,10 @@ released just before holds a line longer than 2 granules on the head's
 channel, since that line's phase B takes the read port. The target is at most
 6. The count starts once the line's record is in the window.
 
+A head line that ``mrst_n`` loses is marked lost at the third lclk edge after
+``mrst_n`` falls (the fourth when the fall is close to an edge), released at
+the next edge, and sent with ``flit_valid`` at the eighth (ninth).
+
 A channel delivers at most one line every four mclk cycles, 0.2 lines per ns
 in func_f. A read lane returns two granules a cycle, so a four-granule line
 holds its channel's read port for two cycles. With successive lines from
@@ -614,7 +618,9 @@ Completions
 ^^^^^^^^^^^
 
 ``top_cpl`` takes completions from the eight partitions by round robin into a
-buffer of four and places up to two in each word's side band, oldest first. A
+buffer of four and places up to two in each word's side band, oldest first.
+It takes at most one completion a cycle, since one partition is offered
+``cpl_ready`` in each cycle, and a word carries up to two. A
 word with only completions is sent when no line is released in that cycle,
 the buffer is not empty and a credit is free.
 

@@ -53,3 +53,18 @@ check-latency:
 
 .PHONY: checks
 checks: check-xprop check-rate check-latency
+
+# the early run's accepted failures, item by item, on known and altered reports
+TOOL_CASES := tests/cases/ci
+
+.PHONY: check-tool-misses
+check-tool-misses:
+	python3 scripts/tool_misses.py rpk_top $(TOOL_CASES)/known.json $(TOOL_CASES)/pending $(TOOL_CASES)/rpk_top_ports.v
+	@for case in eased_period extra_input apb_output unread_text; do \
+	  if python3 scripts/tool_misses.py rpk_top $(TOOL_CASES)/$$case.json $(TOOL_CASES)/pending \
+	    $(TOOL_CASES)/rpk_top_ports.v > /dev/null; then echo "$$case: accepted, but must fail"; exit 1; fi; \
+	  echo "check-tool-misses: $$case fails, as it must"; \
+	done
+	@if python3 scripts/tool_misses.py rpk_top $(TOOL_CASES)/known.json $(TOOL_CASES)/pending_whole \
+	  $(TOOL_CASES)/rpk_top_ports.v > /dev/null; then echo "a row on the whole check: accepted, but must fail"; exit 1; fi
+	@echo "check-tool-misses: a row on the whole check fails, as it must"

@@ -63,25 +63,19 @@ chan_early() {
 }
 
 # An early run ignores the pending list, so a check that fails there passes
-# only if signoff/pending holds it as a limit of the tool; it is then
-# printed as a known miss.
+# only if each failing item, and each port that it names, is held in
+# signoff/pending as a limit of the tool; they are then printed as known misses.
 tool_misses() {
-  local level=$1 log=$2
-  local failed
-  failed=$(sed -n 's/^FAIL  \([a-z_]*\) .*/\1/p' "$log")
-  [ -n "$failed" ] || return 1
-  for check in $failed; do
-    grep -Eq "^$level:$check +tool:" signoff/pending || return 1
-    echo "known miss: $level:$check (signoff/pending)"
-  done
-  grep -Eq '^SIGNOFF FAIL' "$log"
+  local level=$1 log=$2 report=$3
+  grep -Eq '^SIGNOFF FAIL' "$log" &&
+    python3 scripts/tool_misses.py "$level" "$report" signoff/pending build/$level/synth.v
 }
 
 top_early() {
   local log=$out/top_early.out
   signoff run signoff/rpk_top.toml --early build/rpk_top/synth.v --out "$out/top_early" > "$log" 2>&1
   cat "$log"
-  grep -Eq '^SIGNOFF (PASS|PARTIAL)' "$log" || tool_misses rpk_top "$log"
+  grep -Eq '^SIGNOFF (PASS|PARTIAL)' "$log" || tool_misses rpk_top "$log" "$out/top_early/report.json"
 }
 
 # the function checks of both releases run beside the flow, and a verdict left by an
@@ -92,6 +86,7 @@ function_pid=$!
 step eco_function eco_function_checks &
 eco_function_pid=$!
 step docs make check-docs
+step tool_rows make check-tool-misses
 step chan_function partition_function
 step flow flow_checks
 step chan_early chan_early

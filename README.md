@@ -20,7 +20,8 @@ off whole:
   recorded, so the record check had nothing to compare).
 - `rpk_top`: **SIGNOFF OPEN, so the top is not signed off.** Every check
   passes except the port-budget check (sdc), which stays open as a limit
-  of the tool on the AXI ports (signoff/pending, row `rpk_top:sdc`):
+  of the tool on the AXI ports (signoff/pending, rows
+  `rpk_top:sdc:input_delay/*` and `rpk_top:sdc:output_delay/*`):
   the check expects the AXI budgets to count from the top's own mclk
   registers, and the top has none, since its AXI budgets count from the
   partitions' registers. `make check-flat-timing` stands in for it and
@@ -138,14 +139,19 @@ goes, and `make` rebuilds it from the committed files.
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both levels, under `build/handoff` |
 | `make check-scan`, `check-flat-timing`, `check-insertion`, `check-layout` | the own checks of the layouts |
 | `make check-docs` | every document and run record parses as reStructuredText without a warning, and every row of the runs tables has its header's fields; the bad cases under tests/cases/docs must fail it |
+| `make check-tool-misses` | CI's reading of an early run's failures against the `tool:` rows, on a report that it must accept and on five under tests/cases/ci that it must refuse (an eased period, an extra or a foreign port, an unread item, a row on the whole check) |
 
 `make ci` runs signoff's lock, design, bench, coverage and mutants checks
 on release 1.0 and on release 1.1's patched RTL and bench,
 the documents' check, the partition's synthesis and placement with the floorplan and scan check,
 the top's synthesis and `signoff run --early` on both levels. It ends with a
 line `N passed, N failed`. An early run ignores the pending list, so CI lets
-an early failure pass only where signoff/pending names that check a limit
-of the tool, and prints it as a known miss (today rpk_top:sdc).
+an early failure pass only where every failing item has a `tool:` row of
+its own in signoff/pending and names only the ports that the row covers,
+all of them (scripts/tool_misses.py, checked on altered reports by `make
+check-tool-misses`). It prints each such item as a known miss (today the
+input and output delays of the AXI ports, rows `rpk_top:sdc:input_delay/*`
+and `rpk_top:sdc:output_delay/*`).
 
 The own checks are those that signoff does not make. The scan simulation is
 zero-delay: it proves the chains' connections, lengths, inversions, clocks

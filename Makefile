@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
+.NOTINTERMEDIATE:
 .DEFAULT_GOAL := help
 
 FLOW_HOME ?= /opt/orfs/flow

@@ -190,6 +190,7 @@ KIT_GDS = $(foreach vt,$(KIT_VT),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt:VT=)_220121a
 KLAYOUT ?= klayout
 
 $(CHAN)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	mkdir -p $(CHAN)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(KIT_LEFS) --reference-dir $(CHAN)
 

@@ -275,6 +275,7 @@ $(TOP)/reports/final_%.rpt: $(TOP)/stamps/final_%
 # The stream merges the kit's cells and the partition's own stream. The
 # register file has no layout in the kit, so its cell stays empty.
 $(TOP)/klayout.lyt: $(KIT_DIR)/KLayout/asap7.lyt
+	mkdir -p $(TOP)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(KIT_LEFS) $(KIT_DIR)/lef/fakeregfile_64x64.lef $(TOP_CHAN_VIEWS)/rpk_chan.lef \
 	  --reference-dir $(TOP)

@@ -8,7 +8,9 @@ second reading of the reset and clocking plan. C1 to C18 are faults that a
 test, a flat check or a layout report found during closure, each of which
 changed the design. E1 to E6 come from a review of the release 1.1 change
 (the error interrupt), made the same way on its interface text, its RTL
-patch, its constraint and its ECO steps. The specification carries
+patch, its constraint and its ECO steps. E7 to E9 are faults in release 1.1
+found after that review, by analysis of the APB handshake at its resets and
+by a workload of short lines. The specification carries
 every fix below. A later change to the architecture is reviewed in the same
 way and adds its rows here.
 
@@ -406,11 +408,12 @@ and its plusarg, or by the project script or flow run.
        applies again after the release: ``irq`` is high for one lclk cycle
        before the reset, which the interface did not allow.
      - low
-     - The interface (Concurrent requests, APB) says that such a write
-       applies before the reset, after it, or both, with ``irq`` high for
-       one to three cycles before the reset.
-     - not tested: the bench holds a read across ``lrst_n``, not a write
-       swept across each of its cycles
+     - The acknowledge holds through the lclk reset (E7), so the write
+       applies once, before the reset or after it. The interface
+       (Concurrent requests, APB) gives ``irq`` high for one to three
+       cycles when it applies before.
+     - ``+test=resets`` (its ``apb_lrst`` sweep of ``INT_ENABLE`` and
+       ``ERROR`` writes over every lclk cycle of the handshake)
    * - E6
      - A flag set at edge E and cleared by a write at E+1 gives an ``irq``
        pulse of one lclk cycle (1 ns in F), and the interface gave no
@@ -421,3 +424,40 @@ and its plusarg, or by the project script or flow run.
        a handler may read ``ERROR`` as 0.
      - not tested: the bench checks a one-cycle low of ``irq``
        (``+test=credits``), not a one-cycle high
+   * - E7
+     - A read of ``LINES`` is acknowledged and pclk has seen the
+       acknowledge when ``lrst_n`` falls. The lclk reset clears the request
+       synchronizer and ``acknowledge``, and after the release lclk takes
+       the request that pclk still holds as a new one, loading the snapshot
+       0.5 ns before the pclk edge that loads ``apb_prdata``. In silicon
+       the 32 flops can take a mix of the old and new values, since the
+       path has only a maximum delay.
+     - high
+     - ``acknowledge`` is not reset and holds its level through the lclk
+       reset and for the two edges after it at which the request
+       synchronizer still reads 0.
+     - ``+test=resets`` (``apb_lrst``) for the values at the ports;
+       ``make check-apb-snapshot`` for the hold of the snapshot, which
+       fails on the unmended unit (``make eco-check-apb-fault``)
+   * - E8
+     - With ``test_mode`` high, lclk and pclk are both ``scan_clk`` and
+       ``prst_n`` may last 30 ns. pclk's acknowledge synchronizer reads 0
+       for two edges after the reset while lclk still holds the acknowledge
+       of the request that the reset ended, so a transfer taken again at
+       the first edge after the reset is answered by that acknowledge and
+       returns the old snapshot.
+     - medium
+     - ``setup_missed`` falls one edge after the transfer that it lets in,
+       and the request waits for it.
+     - not tested in the project's bench, which runs no ``prst_n`` inside a
+       transfer in test mode
+   * - E9
+     - The sustained-output figure came from incompressible lines, each of
+       which fills a word alone, so it never measured two lines in one
+       word nor the order queue near 256 records.
+     - medium
+     - The workload of release 1.1's bench mixes every code, keeps up to
+       256 reads outstanding and returns credits in any cycle outside a
+       rate change. The goal is not met on that traffic (specification,
+       Latency and throughput), and signoff/pending lists it.
+     - ``+test=workload``, ``+test=workload_r``

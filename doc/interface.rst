@@ -678,24 +678,27 @@ What each reset does alone at the ports
      - unchanged
    * - APB
      - ``ID`` and refused accesses end as usual. An access that needs lclk
-       waits until the lclk reset releases and ends within 8 pclk cycles
-       after ``lrst_n`` rises.
+       waits until the lclk reset releases and ends within the bound given
+       under Concurrent requests.
      - unchanged
      - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` low. A transfer in
        progress gets no answer. If the master keeps it on the bus, it is taken
        again from its access phase once ``prst_n`` releases and ends
-       normally.
+       normally. In release 1.0, with ``test_mode`` high and ``prst_n``
+       shorter than 40 ns, it can instead be answered by the acknowledge of
+       the request that the reset ended.
 
 A record taken after ``mrst_n`` falls and before ``ord_ready`` falls leaves as
 a lost line. A record taken after ``lrst_n`` falls and before ``ord_ready``
-falls becomes stale like any other, so the link layer issues its read. After ``lrst_n`` an entry stays stale until a status for it
-arrives, which is dropped and counted in ``ORPHANS``, or until the top's lclk
-copy of ``mrst_n`` releases, which frees all stale entries. They are kept
-until that release so that a late status popped before the partitions enter
-reset still finds its entry stale. The link layer returns its initial
-credits after ``lrst_n`` only. After ``mrst_n`` alone it returns only the
-credits of buffers that it frees, and it ends each write that was outstanding
-at the reset with an error, since the controllers have forgotten it.
+falls becomes stale like any other, so the link layer issues its read. After
+``lrst_n`` an entry stays stale until a status for it arrives, which is
+dropped and counted in ``ORPHANS``, or until the top's lclk copy of ``mrst_n``
+releases, which frees all stale entries. They are kept until that release so
+that a late status popped before the partitions enter reset still finds its
+entry stale. The link layer returns its initial credits after ``lrst_n`` only.
+After ``mrst_n`` alone it returns only the credits of buffers that it frees,
+and it ends each write that was outstanding at the reset with an error, since
+the controllers have forgotten it.
 
 A transfer offered in the first cycle after a pin rises waits on its ready, or
 for APB on ``apb_pready``, until the logic behind the port has left reset.
@@ -1031,12 +1034,16 @@ rises with the line in question.
    * - an access while ``prst_n`` is asserted
      - as given under Resets, no answer until the release
    * - an access that needs lclk across an ``lrst_n``
-     - ends within 8 pclk cycles after ``lrst_n`` rises. A read returns the
-       value at one lclk edge, before the reset or after it. A write of
-       ``ERROR`` clears before the reset, after it, or both. A write of
-       ``INT_ENABLE`` (release 1.1) likewise applies before, after or both,
-       and when it applies before, ``irq`` can be high for one to three
-       lclk cycles before the reset clears it.
+     - ends within 8 pclk cycles after ``lrst_n`` rises, or 15 with
+       ``test_mode`` high (10 in release 1.0). A read returns the value at
+       one lclk edge, before the reset or after it. A write of ``ERROR`` or
+       ``INT_ENABLE`` applies once, before the reset or after it, and when a
+       write of ``INT_ENABLE`` applies before, ``irq`` can be high for one
+       to three lclk cycles before the reset clears it (release 1.1). In
+       release 1.0 a write of ``ERROR`` can clear both before and after,
+       and the snapshot that a read returns can be loaded again less than
+       one lclk cycle before pclk takes it, so the read can return a mix of
+       the two values.
    * - an access during ``mrst_n`` alone
      - unaffected
    * - an access during a rate change

@@ -609,10 +609,21 @@ the next edge, and sent with ``flit_valid`` at the eighth (ninth).
 
 A channel delivers at most one line every four mclk cycles, 0.2 lines per ns
 in func_f. A read lane returns two granules a cycle, so a four-granule line
-holds its channel's read port for two cycles. With successive lines from
-different channels the release sends one word every cycle, 64 bytes per lclk
-cycle, when at least five channels are busy in func_f (8 x 0.2 = 1.6 lines per
-ns against 1.0 word per ns) and four in func_r.
+holds its channel's read port for two cycles. With successive incompressible
+lines from different channels the release sends one word every cycle, 64
+bytes per lclk cycle, when at least five channels are busy in func_f (8 x 0.2
+= 1.6 lines per ns against 1.0 word per ns) and four in func_r.
+
+Short lines fall short of one word every cycle. Two lines of at most two
+granules share a word, so a word every cycle would need two lines per cycle,
+more than the 1.6 lines per ns that the channels deliver in func_f. In func_r,
+with two records offered in every cycle, the staging FIFO in front of the
+order macro settles into a loop that lowers ``ord_ready`` one cycle in five,
+so the order queue takes 1.6 records a cycle and the reads outstanding run
+down. On mixed lines of every code, eight channels in turn, up to 256 reads
+outstanding and credits returned as the interface allows, release 1.1's
+testbench measures 0.997 words per lclk cycle in func_f and 0.983 in func_r
+(63.84 and 62.89 bytes per cycle).
 
 Completions
 ^^^^^^^^^^^
@@ -1269,12 +1280,27 @@ In ``top_apb`` a write of ``INT_ENABLE`` takes the lclk request path of an
 applies them at the edge at which it first sees the request. The clear of
 ``ERROR`` is now qualified by the index. ``irq`` is an lclk flop that loads
 the OR of the flags and enable bits that the same edge loads, so it changes
-at the same edge as they do. The change adds four lclk flops
+at the same edge as they do. The interrupt adds four lclk flops
 (``int_enable[3:1]`` and ``irq``), and the partitions do not change.
 
 ``irq`` is read by the part's interrupt controller in another clock, through
 a synchronizer, so it carries only the maximum delay of 1000 ps of the other
 asynchronous pins, and no hold check.
+
+Release 1.1 also mends the APB handshake at the two resets. The lclk reset
+clears the request synchronizer, which reads 0 during the reset and for two
+edges after it. ``acknowledge`` is no longer reset and holds its level at
+those edges (two new lclk flops, ``lrst_before[1:0]``, remember the reset).
+A request that pclk still holds is therefore never taken a second time after
+an ``lrst_n``, and ``snapshot`` stays unchanged from the edge that raises
+``acknowledge`` until pclk has loaded ``apb_prdata`` and dropped the request.
+In release 1.0 both were cleared, so lclk could reload the snapshot less
+than one lclk cycle before pclk loaded it. On the pclk side ``setup_missed``
+now falls one edge after the transfer that it lets in, and the request
+waits for it, so a transfer taken again after ``prst_n`` never reads the
+acknowledge of the request that the reset ended. That case arises only
+with ``test_mode`` high, where lclk is pclk's own 10 ns clock and
+``prst_n`` may be 30 ns.
 
 Engineering change
 ^^^^^^^^^^^^^^^^^^

@@ -40,7 +40,15 @@
    } register_t;
  
    register_t   index;
-@@ -65,6 +67,9 @@
+@@ -55,6 +57,7 @@
+   logic [3:1]  request_clear;
+ 
+   logic        request_sync;
++  logic [1:0]  lrst_before;
+   logic        acknowledge;
+   logic [31:0] snapshot;
+   logic [31:0] selected;
+@@ -65,6 +68,9 @@
    logic [1:0]  completions_event;
    logic [3:1]  error_event;
    logic [3:1]  error;
@@ -50,7 +58,7 @@
    logic [31:0] lines;
    logic [31:0] poisoned;
    logic [31:0] orphans;
-@@ -78,6 +83,7 @@
+@@ -78,6 +84,7 @@
        12'h000: index = REG_ID;
        12'h004: index = REG_STATE;
        12'h008: index = REG_ERROR;
@@ -58,7 +66,7 @@
        12'h010: index = REG_LINES;
        12'h014: index = REG_POISONED;
        12'h018: index = REG_ORPHANS;
-@@ -87,7 +93,7 @@
+@@ -87,16 +94,20 @@
    end
  
    // ID and erroneous accesses end in the first access cycle, the rest wait for lclk
@@ -67,7 +75,30 @@
  
    // a transfer starts in its setup phase, or in its access phase when the
    // setup phase fell inside prst_n, so that such a transfer still completes
-@@ -189,7 +195,22 @@
+   assign accept = apb_psel & ~pending & ~apb_pready & (~apb_penable | setup_missed);
+ 
++  // setup_missed falls one edge after the transfer that it lets in, and holds
++  // that transfer's request back until then: the acknowledge synchronizer
++  // shows its cleared value for two edges after prst_n, while lclk may still
++  // hold the acknowledge of a request that the reset ended
+   always_ff @(posedge pclk) begin
+     if (prst) begin
+       setup_missed <= 1'b1;
+-    end else if (~apb_psel | accept) begin
++    end else if (~apb_psel | pending | apb_pready) begin
+       setup_missed <= 1'b0;
+     end
+   end
+@@ -123,7 +134,7 @@
+           pending <= 1'b1;
+         end
+       end
+-      if (pending & ~request & ~acknowledge_sync) begin
++      if (pending & ~request & ~acknowledge_sync & ~setup_missed) begin
+         request <= 1'b1;
+       end
+       if (request & acknowledge_sync) begin
+@@ -189,7 +200,22 @@
        poisoned <= poisoned + 32'(poisoned_event);
        orphans <= orphans + 32'(orphans_event);
        completions <= completions + 32'(completions_event);
@@ -91,7 +122,7 @@
      end
    end
  
-@@ -202,11 +223,12 @@
+@@ -202,16 +228,20 @@
        REG_POISONED: selected = poisoned;
        REG_ORPHANS: selected = orphans;
        REG_COMPLETIONS: selected = completions;
@@ -103,5 +134,16 @@
 -  assign clear = (request_sync & ~acknowledge & request_write) ? request_clear : 3'b0;
 +  assign clear = (request_sync & ~acknowledge & request_write & (request_index == REG_ERROR)) ? request_clear : 3'b0;
  
++  // request_sync reads 0 through lrst and for two edges after it, so
++  // acknowledge keeps its level until then: a request that pclk still holds
++  // is not taken again, and the snapshot stays as it is until pclk has
++  // loaded it
    always_ff @(posedge lclk) begin
-     if (lrst) begin
+-    if (lrst) begin
+-      acknowledge <= 1'b0;
+-    end else begin
++    lrst_before <= {lrst_before[0], lrst};
++    if (~lrst & (lrst_before == 2'b00)) begin
+       acknowledge <= request_sync;
+     end
+     if (request_sync & ~acknowledge & ~request_write) begin

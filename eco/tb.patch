@@ -125,7 +125,87 @@
    endfunction
  
    function automatic void make_poisoned(int tag, logic [511:0] data);
-@@ -1359,7 +1400,7 @@
+@@ -1233,6 +1274,60 @@
+     end
+   endfunction
+ 
++  // workload traffic, in stretches of every data code drawn evenly and of DELTA16 alone
++  localparam int ISSUE_CODE_ROTATE = 3;
++  localparam int STRETCH = 512;
++  localparam int WORKLOAD_SETTLE = 200;
++  localparam int WORKLOAD_FILL_CYCLES = 1000;
++  localparam int WORKLOAD_CYCLES = 8192;
++  localparam logic [3:0] DATA_CODES [6] = '{CODE_ZERO, CODE_REPEAT, CODE_DELTA8, CODE_DELTA16, CODE_DELTA32, CODE_RAW};
++
++  int code_vectors [16][VECTORS_MAX];
++  int code_count [16];
++  int workload_records = 0;
++
++  // the workload's link layer returns a credit in any cycle outside a rate change, whatever ord_ready is
++  bit credit_any_cycle = 1'b0;
++
++  function automatic string code_name(logic [3:0] code);
++    case (code)
++      CODE_ZERO: return "ZERO";
++      CODE_REPEAT: return "REPEAT";
++      CODE_DELTA8: return "DELTA8";
++      CODE_DELTA16: return "DELTA16";
++      CODE_DELTA32: return "DELTA32";
++      CODE_RAW: return "RAW";
++      default: return $sformatf("%h", code);
++    endcase
++  endfunction
++
++  function automatic void index_codes();
++    for (int code = 0; code < 16; code++) begin
++      code_count[code] = 0;
++    end
++    for (int i = 0; i < vector_count; i++) begin
++      int code;
++      code = int'(vectors[i][1031:1028]);
++      code_vectors[code][code_count[code]] = i;
++      code_count[code]++;
++    end
++    foreach (DATA_CODES[i]) begin
++      if (code_count[DATA_CODES[i]] == 0) begin
++        fail($sformatf("no line vector has code %s", code_name(DATA_CODES[i])));
++      end
++    end
++  endfunction
++
++  function automatic int workload_vector(int record);
++    int code;
++    if ((record / STRETCH) % 2 == 0) begin
++      code = int'(DATA_CODES[$urandom % 6]);
++    end else begin
++      code = int'(CODE_DELTA16);
++    end
++    return code_vectors[code][$urandom % code_count[code]];
++  endfunction
++
+   // link layer
+   function automatic bit choose_line();
+     int length;
+@@ -1243,6 +1338,11 @@
+       choice_chan = rotate_channel;
+       rotate_channel = (rotate_channel + 1) % 8;
+       choice_vector = pick_vector(4);
++    end else if (issue_mode == ISSUE_CODE_ROTATE) begin
++      choice_chan = rotate_channel;
++      rotate_channel = (rotate_channel + 1) % 8;
++      choice_vector = workload_vector(workload_records);
++      workload_records++;
+     end else if (issue_mode == ISSUE_VECTORS) begin
+       choice_chan = rotate_channel;
+       rotate_channel = (rotate_channel + 1) % 8;
+@@ -1353,13 +1453,13 @@
+ 
+   function automatic bit drive_credit();
+     flit_credit = 1'b0;
+-    if (!ord_ready || rate_state != RATE_STEADY || !credits_enable) begin
++    if ((!ord_ready && !credit_any_cycle) || rate_state != RATE_STEADY || !credits_enable) begin
+       return 1'b0;
+     end
      if (pending_credits > 0) begin
        pending_credits--;
        flit_credit = 1'b1;
@@ -134,7 +214,7 @@
        extra_credits--;
        flit_credit = 1'b1;
      end
-@@ -1434,7 +1475,8 @@
+@@ -1434,7 +1534,8 @@
        if (block_credits < CREDITS_MAX) begin
          block_credits++;
        end else begin
@@ -144,7 +224,7 @@
        end
      end
  
-@@ -1504,6 +1546,41 @@
+@@ -1504,6 +1605,41 @@
      link_step();
    end
  
@@ -186,7 +266,7 @@
    // apb master
    int prst_edges = 0;
    bit apb_checking = 1'b0;
-@@ -1590,6 +1667,9 @@
+@@ -1590,6 +1726,9 @@
      read_register(address, value);
      if (value !== expected) begin
        fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
@@ -196,7 +276,7 @@
      end
    endtask
  
-@@ -1597,10 +1677,37 @@
+@@ -1597,10 +1736,37 @@
      logic [31:0] ignored;
      bit slverr;
      bit done;
@@ -234,7 +314,7 @@
    endtask
  
    task automatic expect_slverr(input bit write, input logic [11:0] address);
-@@ -1761,6 +1868,9 @@
+@@ -1761,6 +1927,9 @@
      lost_out = 0;
      completions_out = 0;
      flags_expected = '0;
@@ -244,7 +324,170 @@
      pending_credits = BUFFERS;
      buffers_used = 0;
      buffer_free_cycle.delete();
-@@ -2054,12 +2164,22 @@
+@@ -1925,28 +2094,147 @@
+ 
+   // runs
+   task automatic run_workload(input bit rate_r, input string figure);
+-    int words_start;
+-    int cycle_start;
+-    real bytes;
++    string suffix;
++    int filled_cycle;
++    int measured;
++    int line_index;
++    int kind;
++    int cycles [2];
++    int line_words [2];
++    int quarter_words [4];
++    int lines [2];
++    int code_lines [16];
++    int cpl_words;
++    int ready_low;
++    int credits_ready_low;
++    longint outstanding_sum;
++    int outstanding_least;
++    int words_total;
++    int lines_total;
++    int granules;
++    real words_per_cycle;
++    string mix;
++
++    suffix = rate_r ? "_r" : "";
+     rate_req = rate_r;
+     rate_sel = rate_r;
+     rate_target = rate_r;
+     power_up(1'b0);
+-    issue_mode = ISSUE_RAW_ROTATE;
+-    per_channel_limit = 24;
+-    total_limit = 200;
+-    latency_min_ns = 20;
+-    latency_max_ns = 60;
+-    in_order = 1'b0;
++    index_codes();
++    issue_mode = ISSUE_CODE_ROTATE;
++    choice_valid = 1'b0;
++    rotate_channel = 0;
++    workload_records = 0;
++    per_channel_limit = ENTRIES;
++    total_limit = TAGS;
++    records_paired = 1'b1;
++    latency_min_ns = 0;
++    latency_max_ns = 0;
++    in_order = 1'b1;
+     response_percent = 1;
++    credit_any_cycle = 1'b1;
+     issue_remaining = -1;
+     issue_enable = 1'b1;
+-    wait_link(400);
+-    words_start = words_out;
+-    cycle_start = link_cycle;
+-    wait_link(1500);
+-    bytes = 64.0 * real'(words_out - words_start) / real'(link_cycle - cycle_start);
+-    $display("FIGURE %s %0.2f", figure, bytes);
++
++    // fill to 256 reads outstanding, or for at most WORKLOAD_FILL_CYCLES, settle, then measure.
++    // Lines leave in record order, so the count of lines seen gives the stretch of the next line.
++    for (int c = 0; c < 16; c++) begin
++      code_lines[c] = 0;
++    end
++    for (int q = 0; q < 4; q++) begin
++      quarter_words[q] = 0;
++    end
++    for (int k = 0; k < 2; k++) begin
++      cycles[k] = 0;
++      line_words[k] = 0;
++      lines[k] = 0;
++    end
++    cpl_words = 0;
++    ready_low = 0;
++    credits_ready_low = 0;
++    outstanding_sum = 0;
++    outstanding_least = TAGS;
++    filled_cycle = -1;
++    measured = 0;
++    line_index = 0;
++    for (int cycle = 0; measured < WORKLOAD_CYCLES; cycle++) begin
++      bit in_window;
++      @(posedge link_lclk);
++      #(DRIVE_DELAY + SAMPLE_DELAY);
++      in_window = filled_cycle >= 0 && cycle >= filled_cycle + WORKLOAD_SETTLE;
++      kind = (line_index / STRETCH) % 2;
++      if (in_window) begin
++        measured++;
++        cycles[kind]++;
++        outstanding_sum += longint'(order_queue.size());
++        if (order_queue.size() < outstanding_least) begin
++          outstanding_least = order_queue.size();
++        end
++        if (!ord_ready) begin
++          ready_low++;
++          if (flit_credit) begin
++            credits_ready_low++;
++          end
++        end
++      end
++      if (flit_valid && flit_line_valid != 2'b00) begin
++        for (int lane = 0; lane < 2; lane++) begin
++          if (flit_line_valid[lane] && in_window) begin
++            code_lines[flit_line_code[4*lane +: 4]]++;
++            lines[kind]++;
++          end
++        end
++        if (in_window) begin
++          line_words[kind]++;
++          quarter_words[4 * (measured - 1) / WORKLOAD_CYCLES]++;
++        end
++        line_index += int'(flit_line_valid[0]) + int'(flit_line_valid[1]);
++      end else if (flit_valid && in_window) begin
++        cpl_words++;
++      end
++      if (filled_cycle < 0 && (order_queue.size() == TAGS || cycle == WORKLOAD_FILL_CYCLES)) begin
++        filled_cycle = cycle;
++        $display("%0d reads outstanding at cycle %0d of the workload", order_queue.size(), cycle);
++      end
++    end
++
++    words_total = line_words[0] + line_words[1];
++    lines_total = lines[0] + lines[1];
++    words_per_cycle = real'(words_total) / real'(WORKLOAD_CYCLES);
++    $display("FIGURE %s %0.2f", figure, 64.0 * words_per_cycle);
++    $display("FIGURE out_words_per_cycle%s %0.3f", suffix, words_per_cycle);
++    $display("FIGURE out_lines_per_word%s %0.3f", suffix, real'(lines_total) / real'(words_total > 0 ? words_total : 1));
++    $display("FIGURE out_words_per_cycle_mixed%s %0.3f", suffix,
++             real'(line_words[0]) / real'(cycles[0] > 0 ? cycles[0] : 1));
++    $display("FIGURE out_words_per_cycle_delta16%s %0.3f", suffix,
++             real'(line_words[1]) / real'(cycles[1] > 0 ? cycles[1] : 1));
++    granules = 0;
++    mix = "";
++    foreach (DATA_CODES[i]) begin
++      int count;
++      count = code_lines[DATA_CODES[i]];
++      granules += count * int'(vectors[code_vectors[DATA_CODES[i]][0]][1026:1024]);
++      if (i > 0) begin
++        mix = {mix, ", "};
++      end
++      mix = {mix, $sformatf("%s %0d", code_name(DATA_CODES[i]), count)};
++      if (count == 0) begin
++        fail($sformatf("no %s line left in the measured cycles", code_name(DATA_CODES[i])));
++      end
++    end
++    $display("measured %0d lclk cycles: %0d in stretches of every code, %0d in DELTA16 stretches",
++             WORKLOAD_CYCLES, cycles[0], cycles[1]);
++    $display("line words %0d and %0d, lines %0d and %0d, completion-only words %0d, empty cycles %0d",
++             line_words[0], line_words[1], lines[0], lines[1], cpl_words, WORKLOAD_CYCLES - words_total - cpl_words);
++    $display("lines by code: %s; %0.2f granules a line, %0.1f bytes of granules a cycle", mix,
++             real'(granules) / real'(lines_total > 0 ? lines_total : 1), 16.0 * real'(granules) / real'(WORKLOAD_CYCLES));
++    $display("words a cycle by quarter of the measured cycles: %0.3f %0.3f %0.3f %0.3f",
++             real'(quarter_words[0]) * 4.0 / real'(WORKLOAD_CYCLES), real'(quarter_words[1]) * 4.0 / real'(WORKLOAD_CYCLES),
++             real'(quarter_words[2]) * 4.0 / real'(WORKLOAD_CYCLES), real'(quarter_words[3]) * 4.0 / real'(WORKLOAD_CYCLES));
++    $display("reads outstanding %0.1f on average, %0d at least; ord_ready low in %0d cycles, %0d credits returned then",
++             real'(outstanding_sum) / real'(WORKLOAD_CYCLES), outstanding_least, ready_low,
++             credits_ready_low);
++
+     drain(4000.0, "workload");
+     expect_state(rate_r, 1'b0, 1'b1, 1'b0, block_credits, "after the workload");
+     check_counters("after the workload");
+@@ -2054,12 +2342,22 @@
      bit slverr;
      bit done;
      int stale_reads;
@@ -268,7 +511,7 @@
      offset_in_cycle();
      fork
        begin
-@@ -2078,12 +2198,19 @@
+@@ -2078,12 +2376,19 @@
      wait_ord_ready(2000.0, "after lrst_n in traffic");
      wait_link(2);
      report_first_cycle("after lrst_n", 1'b1);
@@ -289,7 +532,7 @@
      wait_ord_ready(3000.0, "after a long lrst_n");
      wait_link(2);
      report_first_cycle("after a long lrst_n", 1'b1);
-@@ -2103,6 +2230,10 @@
+@@ -2103,6 +2408,10 @@
        fail("ord_ready high while entries are stale");
      end
      expect_state(1'b0, 1'b0, 1'b0, 1'b1, 0, "with stale entries");
@@ -300,7 +543,7 @@
  
      // a record offered for one cycle while ord_ready is low is not taken, and
      // bit 0 of ERROR is reserved, so it stays 0
-@@ -2190,6 +2321,7 @@
+@@ -2190,6 +2499,7 @@
      response_after_reset = 1'b1;
      mixed_traffic(-1);
      wait_link(300);
@@ -308,7 +551,7 @@
  
      // mid-traffic, then a burst and a write response offered from the first cycle after the pin rises
      offset_in_cycle();
-@@ -2208,6 +2340,8 @@
+@@ -2208,6 +2518,8 @@
      $display("lost lines after mrst_n in traffic: %0d", lost_out);
      check_counters("after mrst_n");
      expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR after mrst_n");
@@ -317,7 +560,7 @@
  
      // one line, and mrst_n in each lclk cycle of its status on the way to the top
      response_after_reset = 1'b0;
-@@ -2334,9 +2468,11 @@
+@@ -2334,9 +2646,11 @@
      bit slverr;
      bit done;
      power_up(1'b1);
@@ -329,7 +572,7 @@
  
      // both domains together at the minimum length
      offset_in_cycle();
-@@ -2347,6 +2483,8 @@
+@@ -2347,6 +2661,8 @@
      report_first_cycle("after both resets", 1'b1);
      wait_link(300);
      expect_state(1'b0, 1'b0, -1, 1'b0, -1, "after both resets");
@@ -338,7 +581,7 @@
  
      // prst_n alone, in the access phase of a read
      fork
-@@ -2368,6 +2506,7 @@
+@@ -2368,10 +2684,13 @@
      if (!done || slverr || value != ID_VALUE) begin
        fail($sformatf("ID read in the first cycle after prst_n: done %0b pslverr %0b value %h", done, slverr, value));
      end
@@ -346,7 +589,13 @@
      wait_link(200);
      drain(4000.0, "after the resets");
      check_counters("after the resets");
-@@ -2418,8 +2557,51 @@
+     expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR after the resets");
++
++    apb_across_lrst_rates();
+   endtask
+ 
+   task automatic run_rate();
+@@ -2418,8 +2737,51 @@
      expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR after the rate changes");
    endtask
  
@@ -398,7 +647,7 @@
      credits_enable = 1'b0;
      power_up(1'b0);
  
-@@ -2444,10 +2626,44 @@
+@@ -2444,10 +2806,44 @@
      wait_link(10);
      expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR after a 17th credit");
      expect_state(1'b0, 1'b0, 1'b1, 1'b0, CREDITS_MAX, "after a 17th credit");
@@ -443,7 +692,7 @@
      // with no buffer freed the block sends exactly its 16 words
      buffer_hold_min = 1000000;
      buffer_hold_max = 1000000;
-@@ -2487,16 +2703,34 @@
+@@ -2487,16 +2883,34 @@
      expect_register(ADDR_ERROR, '0, "ERROR at rest");
      check_counters("at rest");
  
@@ -480,7 +729,7 @@
  
      // counters in traffic
      response_percent = 10;
-@@ -2529,8 +2763,11 @@
+@@ -2529,8 +2943,11 @@
        pair.taken[1] = 1'b0;
        special_records.push_back(pair);
      end
@@ -493,7 +742,7 @@
  
      // a burst that no record asked for, and a second burst for a line already taken
      chan = random_range(0, 7);
-@@ -2546,6 +2783,9 @@
+@@ -2546,6 +2963,9 @@
      drain(4000.0, "apb error cases");
      wait_link(300);
      expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR after duplicates and orphans");
@@ -503,7 +752,7 @@
      check_counters("after duplicates and orphans");
  
      // duplicates two a cycle leave the staging fifo one at a time, so ord_ready must fall before
-@@ -2580,22 +2820,31 @@
+@@ -2580,22 +3000,31 @@
          special_records.push_back(pair);
        end
      end
@@ -537,7 +786,7 @@
      check_counters("after the error writes");
    endtask
  
-@@ -2621,6 +2870,114 @@
+@@ -2621,6 +3050,114 @@
      end
      check_counters("after the vectors");
      expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR after the vectors");
@@ -652,7 +901,7 @@
    endtask
  
    // every tree on scan_clk with scan_en low, so the block runs at 10 ns throughout
-@@ -2635,6 +2992,14 @@
+@@ -2635,6 +3172,14 @@
      drain(20000.0, "in test mode");
      check_counters("in test mode");
      expect_register(ADDR_ERROR, 32'(flags_expected), "ERROR in test mode");
@@ -667,7 +916,7 @@
    endtask
  
    // status table cases, each status checked on ORPHANS and the orphan flag of ERROR. no credit is
-@@ -2666,6 +3031,11 @@
+@@ -2666,6 +3211,11 @@
      end
      if (error != (flag ? 32'(ERROR_ORPHAN) : 32'h0)) begin
        fail($sformatf("%s: ERROR reads %h, the orphan flag must be %0b", row, error, flag));
@@ -679,7 +928,7 @@
      end
      write_error(32'(ERROR_ORPHAN));
      flags_expected &= ~ERROR_ORPHAN;
-@@ -2701,11 +3071,81 @@
+@@ -2701,11 +3251,81 @@
      expect_orphan_row(1, 1'b0, row);
    endtask
  
@@ -761,7 +1010,7 @@
      expect_orphan_row(0, 1'b0, "none yet");
  
      // expected, not valid
-@@ -2753,6 +3193,17 @@
+@@ -2753,6 +3373,17 @@
      status_into_mrst(4, 0, 1'b0, "a free entry in mrst_n");
      status_into_mrst(5, 0, 1'b1, "a stale entry in mrst_n");
  
@@ -779,7 +1028,276 @@
      // credits, and traffic through the same entries
      credits_enable = 1'b1;
      mixed_traffic(200);
-@@ -2884,6 +3335,7 @@
+@@ -2770,6 +3401,262 @@
+     orphan_rows();
+   endtask
+ 
++  // apb accesses across lrst_n, with the pin's fall stepped over every lclk cycle of the handshake,
++  // from a reset that asserts just before the request rises to one just after pclk drops it
++  localparam int ACROSS_FLAGS = 0;
++  localparam int ACROSS_CLEAR = 1;
++  localparam int ACROSS_ENABLE = 2;
++  localparam int ACROSS_COUNTER = 3;
++  localparam real ACROSS_FIRST_NS = 18.0;
++  localparam real ACROSS_LAST_NS = 52.0;
++
++  string across_names [4] = '{"ERROR read", "ERROR write", "INT_ENABLE write", "COMPLETIONS read"};
++  bit across_transfer = 1'b0;
++  bit across_before_pin = 1'b0;
++  bit across_irq_high = 1'b0;
++  bit across_irq_low = 1'b0;
++  bit across_enable_before = 1'b0;
++  string across_enable_what;
++  realtime pready_at = 0.0;
++  int across_before [4];
++  int across_after [4];
++
++  always @(posedge apb_pready) begin
++    pready_at = $realtime;
++  end
++
++  // irq low counts only before the pin falls, since the reset clears irq as well
++  always @(posedge link_lclk) begin
++    #(DRIVE_DELAY + SAMPLE_DELAY);
++    if (across_transfer && irq) begin
++      across_irq_high = 1'b1;
++    end
++    if (across_before_pin && !irq) begin
++      across_irq_low = 1'b1;
++    end
++  end
++
++  // credit_overflow set by a 17th credit, with the traffic stopped and every credit home
++  task automatic across_flag_setup(input string what);
++    realtime start;
++    wait_ord_ready(500.0, what);
++    start = $realtime;
++    while ((block_credits < CREDITS_MAX || pending_credits > 0 || buffers_used > 0)
++           && $realtime - start < 500.0) begin
++      @(posedge link_lclk);
++    end
++    extra_credits = 1;
++    wait_link(6);
++    if (!flags_expected[3]) begin
++      fail($sformatf("no credit_overflow %s", what));
++    end
++  endtask
++
++  // the INT_ENABLE write of the last step took effect after its reset if irq now follows the flag
++  task automatic across_enable_after();
++    #(DRIVE_DELAY + SAMPLE_DELAY);
++    if (irq) begin
++      across_after[ACROSS_ENABLE]++;
++    end else if (!across_enable_before) begin
++      fail($sformatf("%s applied neither before the reset nor after it", across_enable_what));
++    end
++    enables_expected = irq ? ERROR_CREDIT_OVERFLOW : '0;
++    enables_open = '0;
++  endtask
++
++  task automatic access_across_lrst(input int kind, input real offset_ns);
++    logic [31:0] value;
++    bit slverr;
++    bit done;
++    bit write;
++    logic [11:0] address;
++    logic [31:0] data;
++    realtime rise_at;
++    int low;
++    int high;
++    string what;
++    what = $sformatf("%s with lrst_n %0.1f ns into the transfer", across_names[kind], offset_ns);
++
++    // state before the access
++    if (kind == ACROSS_COUNTER) begin
++      realtime start;
++      wait_ord_ready(500.0, what);
++      start = $realtime;
++      while (completions_out < 4 && $realtime - start < 500.0) begin
++        @(posedge link_lclk);
++      end
++    end else begin
++      if (kind == ACROSS_ENABLE && enables_expected != '0) begin
++        write_int_enable('0);
++      end
++      across_flag_setup(what);
++    end
++    if (kind == ACROSS_CLEAR) begin
++      across_enable_after();
++      if (enables_expected != ERROR_CREDIT_OVERFLOW) begin
++        write_int_enable(32'(ERROR_CREDIT_OVERFLOW));
++      end
++    end
++
++    write = kind == ACROSS_CLEAR || kind == ACROSS_ENABLE;
++    address = (kind == ACROSS_FLAGS || kind == ACROSS_CLEAR) ? ADDR_ERROR
++              : (kind == ACROSS_ENABLE) ? ADDR_INT_ENABLE : ADDR_COMPLETIONS;
++    data = write ? 32'(ERROR_CREDIT_OVERFLOW) : '0;
++    if (kind == ACROSS_CLEAR) begin
++      flags_open |= ERROR_CREDIT_OVERFLOW;
++    end
++    if (kind == ACROSS_ENABLE) begin
++      enables_open = ERROR_CREDIT_OVERFLOW;
++    end
++
++    // the transfer, and lrst_n from offset_ns after its setup phase begins
++    across_irq_high = 1'b0;
++    across_irq_low = 1'b0;
++    across_transfer = 1'b1;
++    across_before_pin = 1'b1;
++    fork
++      apb_transfer(write, address, data, 40, value, slverr, done);
++      begin
++        wait (apb_psel);
++        low = completions_out;
++        #(offset_ns);
++        // the counter is 0 after the reset and stays 0 while the credits are held back
++        high = completions_out + 16;
++        credits_enable = kind != ACROSS_COUNTER;
++        across_before_pin = 1'b0;
++        pulse_resets(1'b1, 1'b0, 12.0);
++        rise_at = $realtime;
++      end
++    join
++    across_transfer = 1'b0;
++    credits_enable = 1'b1;
++
++    // every transfer ends, within 8 pclk cycles of the release
++    if (!done || slverr) begin
++      fail($sformatf("%s: done %0b pslverr %0b", what, done, slverr));
++    end else if (pready_at > rise_at + 8.0 * 2.0 * pclk_half + SAME_TIME) begin
++      fail($sformatf("%s: apb_pready %0.1f ns after lrst_n rose, later than 8 pclk cycles", what,
++                     pready_at - rise_at));
++    end
++
++    // a read returns the value of one edge, before the reset or after it, and a write applies
++    // before, after or both
++    case (kind)
++      ACROSS_FLAGS: begin
++        if (value == 32'(ERROR_CREDIT_OVERFLOW)) begin
++          across_before[kind]++;
++        end else if (value == '0) begin
++          across_after[kind]++;
++        end else begin
++          fail($sformatf("%s returns %h, expected %h or 0", what, value, ERROR_CREDIT_OVERFLOW));
++        end
++      end
++      ACROSS_COUNTER: begin
++        if (value == '0) begin
++          across_after[kind]++;
++        end else if (int'(value) >= low && int'(value) <= high) begin
++          across_before[kind]++;
++        end else begin
++          fail($sformatf("%s returns %0d, expected 0 or %0d to %0d", what, value, low, high));
++        end
++      end
++      ACROSS_CLEAR: begin
++        // a clear after the reset finds no flag, so only irq shows one before it
++        if (across_irq_low) begin
++          across_before[kind]++;
++        end else begin
++          across_after[kind]++;
++        end
++      end
++      default: begin
++        // irq can only rise through the write before the reset; after it, the next step's flag shows it
++        across_enable_before = across_irq_high;
++        across_enable_what = what;
++        if (across_irq_high) begin
++          across_before[kind]++;
++        end
++        enables_open = ERROR_CREDIT_OVERFLOW;
++      end
++    endcase
++  endtask
++
++  // every kind of access in func_f, the reads alone in func_r. INT_ENABLE is written ahead of
++  // ERROR at each step, so that the ERROR write often finds its enable already set.
++  task automatic apb_across_lrst(input string mode, input bit writes);
++    real period;
++    real offset;
++    string later;
++    period = 2.0 * (rate_sel ? lclk_r_half : lclk_f_half);
++    for (int kind = ACROSS_FLAGS; kind <= ACROSS_COUNTER; kind++) begin
++      across_before[kind] = 0;
++      across_after[kind] = 0;
++    end
++
++    // flags and enables, with the traffic stopped. the pin falls two lclk edges ahead of the
++    // block's own reset.
++    response_percent = 0;
++    drain(4000.0, $sformatf("before the accesses across lrst_n in %s", mode));
++    offset = ACROSS_FIRST_NS - 2.0 * period;
++    while (offset <= ACROSS_LAST_NS - 2.0 * period + SAME_TIME) begin
++      if (writes) begin
++        access_across_lrst(ACROSS_ENABLE, offset);
++        access_across_lrst(ACROSS_CLEAR, offset);
++      end
++      access_across_lrst(ACROSS_FLAGS, offset);
++      offset += period;
++    end
++
++    // a counter that write responses move
++    response_percent = 40;
++    offset = ACROSS_FIRST_NS - 2.0 * period;
++    while (offset <= ACROSS_LAST_NS - 2.0 * period + SAME_TIME) begin
++      access_across_lrst(ACROSS_COUNTER, offset);
++      offset += period;
++    end
++
++    for (int kind = ACROSS_FLAGS; kind <= ACROSS_COUNTER; kind++) begin
++      if (!writes && (kind == ACROSS_CLEAR || kind == ACROSS_ENABLE)) begin
++        continue;
++      end
++      later = (kind == ACROSS_CLEAR) ? "not before it" : "after it";
++      $display("%s across lrst_n in %s: %0d before the reset, %0d %s", across_names[kind], mode,
++               across_before[kind], across_after[kind], later);
++      if (across_before[kind] == 0 || across_after[kind] == 0) begin
++        fail($sformatf("the sweep gave no %s in %s that took effect before the reset, or none %s",
++                       across_names[kind], mode, later));
++      end
++    end
++    response_percent = 0;
++    drain(4000.0, $sformatf("after the accesses across lrst_n in %s", mode));
++    check_counters($sformatf("after the accesses across lrst_n in %s", mode));
++    expect_register(ADDR_ERROR, 32'(flags_expected), $sformatf("ERROR after the accesses across lrst_n in %s", mode));
++  endtask
++
++  // func_f, then func_r after a rate change
++  task automatic apb_across_lrst_rates();
++    realtime start;
++    int changes;
++    apb_across_lrst("func_f", 1'b1);
++    changes = rate_changes;
++    rate_target = 1'b1;
++    rate_request = 1'b1;
++    start = $realtime;
++    while (rate_changes == changes) begin
++      @(posedge link_lclk);
++      if ($realtime - start > 5000.0) begin
++        fail("the rate change before the accesses across lrst_n in func_r did not finish");
++        return;
++      end
++    end
++    wait_link(20);
++    apb_across_lrst("func_r", 1'b0);
++  endtask
++
++  task automatic run_apb_lrst();
++    power_up(1'b0);
++    apb_across_lrst_rates();
++  endtask
++
+   // run
+   initial begin
+     real scale;
+@@ -2879,11 +3766,13 @@
+       "scan": run_scan();
+       "vectors": run_vectors();
+       "orphans": run_orphans();
++      "apb_lrst": run_apb_lrst();
+       default: fail($sformatf("no run named %s", test_name));
+     endcase
  
      $display("words %0d, lines %0d, poisoned %0d, lost %0d, completions %0d, link cycles %0d",
               words_out, lines_out, poisoned_out, lost_out, completions_out, link_cycle);

@@ -51,6 +51,15 @@ LATENCY_RUNS ?= 0:1:35 0:2:60 1:3:35 1:4:60
 check-latency:
 	@$(CHECKS_ENV) CHECK_DIR=$(CHECKS)/latency RUNS="$(LATENCY_RUNS)" bash tests/latency/run.sh
 
+# release 1.1's snapshot hold across lrst_n, swept by the bench's apb_lrst run
+# with a monitor bound inside top_apb
+APB_SEEDS ?= 1 2 3
+
+.PHONY: check-apb-snapshot
+check-apb-snapshot:
+	@$(CHECKS_ENV) CHECK_DIR=$(CHECKS)/apb SEEDS="$(APB_SEEDS)" BENCH_TOP="$(CHECKS_BENCH_TOP)" \
+	  BENCH_FILES="$(CHECKS_BENCH_FILES)" bash tests/apb/run.sh
+
 .PHONY: checks
 checks: check-xprop check-rate check-latency
 

@@ -104,7 +104,7 @@ reason = "the register index and write fields are held in pclk while the request
 scheme = "qualified"
 from = ["u_apb*snapshot*"]
 to = ["u_apb*apb_prdata*"]
-reason = "the snapshot is held in lclk until pclk sees the acknowledge and loads prdata"
+reason = "the snapshot is held in lclk until pclk sees the acknowledge and loads prdata, except across an lrst_n, where release 1.0 can load it again less than one lclk cycle before pclk takes it (a fault that release 1.1 mends)"
 
 # only ERROR is writable, and only its bits 3:1 are flags
 [[allow]]

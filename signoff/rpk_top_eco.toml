@@ -104,7 +104,7 @@ reason = "the register index and write fields are held in pclk while the request
 scheme = "qualified"
 from = ["u_apb*snapshot*"]
 to = ["u_apb*apb_prdata*"]
-reason = "the snapshot is held in lclk until pclk sees the acknowledge and loads prdata"
+reason = "the snapshot loads only at the lclk edge that raises the acknowledge, and the acknowledge holds through an lclk reset and the two edges after it, so the snapshot stays steady until pclk has seen the acknowledge, loaded prdata and dropped the request"
 
 # only ERROR and INT_ENABLE are writable, each in its bits 3:1
 [[allow]]

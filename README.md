@@ -93,7 +93,7 @@ release-1.0-repeat read every one of them again, the same.
 | static IR drop | 3% per rail over both levels (0.6% and 2.4%), each macro at its Liberty power plus 1.2 mW | 0.246% VDD, 0.226% VSS | 2.167% VDD, 2.110% VSS; 2.413% and 2.336% over both levels | `make check-layout` |
 | scan shift | every chain shifts | 2 chains, 4,945 flops | 16 chains, 43,835 flops | `make check-scan` |
 | release latency | at most 6 lclk cycles | | 5 cycles (6 after a long line on the same channel) | `make checks` |
-| sustained output | 64 bytes per lclk cycle | 64.00 | 64.00 in func_f and in func_r | release-1.0 (bench `+test=workload`, `+test=workload_r`) |
+| sustained output | 64 bytes per lclk cycle | 64.00 | 64.00 in func_f and in func_r, measured on incompressible lines only, each of which fills a word alone | release-1.0 (bench `+test=workload`, `+test=workload_r`) |
 | rate switch | no pulse under half the faster period, no line lost | | shortest 0.500 ns (lclk), 0.625 ns (mclk); no line lost, duplicated or reordered | `make checks` |
 | DRC, LVS | no class beyond a stock block's | pass | 0 markers, LVS and routing pass | release-1.0 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | lines and branches 100%; mutants 100% | lines 99.71%, branches 99.63%; mutants 100% | release-1.0 |
@@ -105,13 +105,24 @@ a 10% derate and is an estimate, and so are the power and IR figures.
 The top has no mclk register of its own, so its AXI budgets count from
 the partitions' registers, through each partition's clock pin with the
 partition's insertion added. signoff's port-budget check reads those
-delays as written and fails them. That is the one open row of
-signoff/pending, a limit of the tool; CI accepts the early run's failure
-only where the pending list names it so, and `make check-flat-timing`
-stands in for it. It was tried again in every sign-off of the top since
-top-signoff-3, the release run's and its repeat's among them, and once
-alone on the release layout (run sdc-retry-1), with the same six items
-failing.
+delays as written and fails them, on the 1,184 AXI inputs and the 16 AXI
+outputs in each mode. signoff/pending holds them as a limit of the tool,
+in two rows per top keyed on those items (`input_delay/*` and
+`output_delay/*`), so any other failing item of the check fails the
+sign-off; CI accepts the early run's failures only item by item and port
+by port, and `make check-flat-timing` stands in for them. The same six
+items failed in every sign-off of the top since top-signoff-3, the release
+run's and its repeat's among them, and once alone on the release layout
+(run sdc-retry-1).
+
+Release 1.0 has two faults in its APB unit, mended by release 1.1
+(specification, Release 1.1: error interrupt). A read that needs lclk
+across an `lrst_n` can have its snapshot loaded again less than one lclk
+cycle before pclk takes it, so the read can return a mix of two values,
+and a write of `ERROR` can apply both before and after the reset. With
+`test_mode` high and a `prst_n` shorter than 40 ns, a transfer taken again
+after the reset can be answered by the acknowledge of the request that the
+reset ended.
 
 ## Building
 

@@ -68,7 +68,9 @@ TOOL_CASES := tests/cases/ci
 
 .PHONY: check-tool-misses
 check-tool-misses:
-	python3 scripts/tool_misses.py rpk_top $(TOOL_CASES)/known.json $(TOOL_CASES)/pending $(TOOL_CASES)/rpk_top_ports.v
+	@python3 scripts/tool_misses.py rpk_top $(TOOL_CASES)/known.json $(TOOL_CASES)/pending \
+	  $(TOOL_CASES)/rpk_top_ports.v > /dev/null || { echo "check-tool-misses: known.json refused, but must pass"; exit 1; }
+	@echo "check-tool-misses: known.json passes, as it must"
 	@for case in eased_period extra_input apb_output unread_text; do \
 	  if python3 scripts/tool_misses.py rpk_top $(TOOL_CASES)/$$case.json $(TOOL_CASES)/pending \
 	    $(TOOL_CASES)/rpk_top_ports.v > /dev/null; then echo "$$case: accepted, but must fail"; exit 1; fi; \

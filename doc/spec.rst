@@ -623,7 +623,7 @@ so the order queue takes 1.6 records a cycle and the reads outstanding run
 down. On mixed lines of every code, eight channels in turn, up to 256 reads
 outstanding and credits returned as the interface allows, release 1.1's
 testbench measures 0.997 words per lclk cycle in func_f and 0.983 in func_r
-(63.84 and 62.89 bytes per cycle).
+(63.84 and 62.89 bytes per cycle, run eco-2, seed 1).
 
 Completions
 ^^^^^^^^^^^

@@ -54,3 +54,5 @@ release-1.0-repeat,rpk_top,signoff,1.6,0,15.8,0,0,5690,"same run: SIGNOFF OPEN w
 eco-trial-1,rpk_top,eco route,-185.4,,-2.4,,0,,"release 1.1 patch, repair and route tried on build 20's routed top before the release's ECO (5_route.odb), not the final database: 48 changed and 4 new registers by SAT, 204 cells added, 382 swept, 303 repair buffers; 665 nets routed in 24 min, 0 markers; func_f setup -185.4 ps into u_apb/snapshot[3] against -96.2 ps before the patch, hold -2.4 ps against +6.5; a second round on extracted wires followed"
 eco-1,rpk_top,eco route,1.6,0,8.4,,0,,"release 1.1's ECO on build 20's release 1.0 final (judged equal to the release's figures): 48 changed and 4 new registers, 204 cells added, 383 swept, 404 repair buffers, 767 nets routed; first route -61.8 ps setup (stale_any into snapshot[3]) and -2.7 ps hold; second round 1 threshold swap and 6 hold buffers, 15 nets routed; every mode met at SS and FF, worst slew 319.0 ps as released; sign-off not yet run"
 eco-1,rpk_top_eco,signoff,1.6,0,8.5,0,0,5715,"signoff 1.6d whole with --record on the ECO's layout: SIGNOFF FAIL, 28 passed; sdc (the release's tool limit, rpk_top_eco:sdc) and levels (partition GDS streamed again after its sign-off; passes alone after the partition's sign-off was rerun); every own check passes"
+eco-2,rpk_top_eco,eco route,138.7,0,-26.9,0,80,,"release 1.1's ECO with the APB reset mend on build 22's release 1.0 final (its figures the release's): 6 new and 51 changed registers, 216 cells added, 392 swept, 409 repair buffers; patch estimate after repair +138.7 ps setup and -26.9 ps hold at SS before the second round; global route 0 overflow; detailed route of 782 nets stuck at 80 markers (M2 beside the APB's lclk side, the north strip above the partitions, the west edge); ripping the 61 marker nets gave 80 again; stopped"
+top-signoff-5,rpk_top,signoff,1.6,0,15.8,0,0,5690,"signoff 1.6d whole, without --record, on build 22's release 1.0 top under the per-item tool rows: SIGNOFF OPEN, 29 passed, open sdc alone on its six AXI items (input_delay and output_delay in each mode), each matched by its own row; record, levels and goals pass"

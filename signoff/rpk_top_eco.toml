@@ -112,18 +112,19 @@ what = "unread_input"
 names = ["apb_pwdata"]
 reason = "APB writes reach only the ERROR and INT_ENABLE registers, whose fields are bits 3 to 1; the other data bits are ignored as the register map states"
 
-# The change's own targets, derived in runs/eco-1.rst: the 204 cells of
-# the cones that differ (200 gates and 4 flops), about 8.5 repeaters on each
-# of the 49 new nets that cross the die (some 330 um at one repeater each
-# 40 um) and up to 10 hold and timing cells; the gates that only the old
-# cones read; no released cell moved; the rewired nets and the neighbours
-# that the router takes up with them.
+# The change's own targets, derived in runs/eco-2.rst from the patch stage,
+# before any route: the 216 cells that the patch copies (the 210 gates of
+# the cones that differ and the 6 new flops), about 8.5 repeaters on each of
+# the 50 new nets that cross the die (some 330 um at one repeater each
+# 40 um) and up to 10 hold and timing cells; the 392 gates that only the old
+# cones read; no released cell moved; the 783 rewired nets and the
+# neighbours that the router takes up with them.
 [[goal]]
 figure = "cells_added"
-max = 630
+max = 651
 [[goal]]
 figure = "cells_removed"
-max = 383
+max = 392
 [[goal]]
 figure = "cells_moved"
 max = 0

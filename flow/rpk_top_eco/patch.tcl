@@ -91,19 +91,48 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins]
 
+# The strip between the partitions' north edges and the core's holds five
+# rows under the supply straps. New cells and wires there left markers that
+# the router could not clear (run eco-2: about 30 against the straps and the
+# partitions' outlines), so the strip takes no new cell, and the global
+# router gives the changed nets none of its tracks.
+set core [$block getCoreArea]
+set strip_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set strip [list [expr {[$core xMin] / double($dbu)}] [expr {$strip_bottom / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+set blockages_before [llength [$block getBlockages]]
+create_blockage -region $strip
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_region_adjustment $strip -layer $layer -adjustment 1.0
+}
+puts "eco patch: no new cell or changed net in the north strip {$strip} um"
+
 # The legalizer is set up on the unchanged placement, and the global
-# router follows every change from here on.
+# router follows every change from here on. New and resized cells keep
+# two sites free on each side, since where they stood packed beside the
+# APB's lclk side the router left M2 shorts to the released wires there
+# (run eco-2: about 35 markers).
 proc legalize {} {
   global placed_before
   set locked {}
+  set padded 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before $name]
         && [dict get $placed_before $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"} {
+      dpl::set_padding_inst $inst 2 2
+      incr padded
     }
   }
+  puts "eco patch: $padded new or resized cells legalized with two free sites each side"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -563,6 +592,11 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 legalize
+# The strip's blockage served the legalizer alone: the released cells in
+# it stand there still, and the fill goes there later.
+foreach blockage [lrange [$block getBlockages] $blockages_before end] {
+  odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
 clear_changed_wires
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $::env(TOP_DIR)/reports/patch_repair_congestion.rpt

@@ -60,10 +60,13 @@ adds the register `INT_ENABLE` and the output `irq`, as an ECO on release
 (section Release 1.1: error interrupt): the released RTL, bench, flow and
 constraints stay as they are, the RTL and bench changes are patches in
 `eco/`, and the ECO has its own sign-off configuration,
-`signoff/rpk_top_eco.toml`. Its function checks pass on the patched RTL
-(bench 12 of 12 runs, lines 99.7%, branches 99.6%, mutants 30 of 30; CI
-runs them). Its layout state is given under Work items. Release 1.0 stays
-the released design.
+`signoff/rpk_top_eco.toml`. Release 1.1 also mends the two APB faults of
+release 1.0 given below, in the same unit and the same patch. Its function
+checks pass on the patched RTL and bench (bench 20 of 20 runs, lines
+99.71%, branches 99.64%, mutants 30 of 30, run eco-2; CI runs them), and so
+does the snapshot monitor of `make check-apb-snapshot`, which fails on the
+unmended unit (`make eco-check-apb-fault`). Its layout is not yet made on the
+mended RTL (Work items). Release 1.0 stays the released design.
 
 **RTL freeze is declared at commit 12f86d5.** One change has been made
 since, at commit 1bdbb91, with a failing test as its reason (the orphan
@@ -211,30 +214,51 @@ pin at 319.0 ps of 320. On lclk the top's share of the insertion comes up
 to 9.8 ps over its budget, paid from the 30 ps margin above the
 partitions' registers (specification, Clock insertion budget).
 
-Release 1.1, open: its ECO is built and signed off once (run
-[eco-1](runs/eco-1.rst), build 20, picture
-[runs/rpk_top_eco_routed.png](runs/rpk_top_eco_routed.png)). That run gave
-SIGNOFF FAIL on two checks. One is sdc, the tool's AXI limit, listed as
-rpk_top_eco:sdc. The other is levels, because the partition's GDS had been
-streamed again after its sign-off. After the partition's sign-off was run
-again, levels passed alone. Equivalence, frozen, goals, timing, DRC and LVS
-pass, and so does every own check on its layout. Against release 1.0:
+Release 1.1, open. Its RTL and bench patches now carry the APB mend as
+well as the interrupt, and its function checks pass on them (run eco-2).
+Its layout has to be made again on the mended RTL, and that is not done:
+in run [eco-2](runs/eco-2.rst) (build 22) the patch stage copied the
+cones of 6 new and 51 changed registers (216 cells added, 392 swept, 409
+repair buffers, no global-route overflow), but the detailed route of the
+782 changed nets stopped at 80 markers, on M2 among the new cells beside
+the APB's lclk side and in the strip between the partitions and the
+core's north edge. The patch stage now keeps new cells and changed nets
+out of that strip and spreads the new cells; a run with that change has
+not yet routed. So release 1.1 has no routed database, no sign-off of its
+configuration and no own check on its layout on the mended RTL. Run
+[eco-1](runs/eco-1.rst)'s layout was made without the APB mend and is
+superseded; its figures describe a design that is no longer the patch.
+The change's targets in `signoff/rpk_top_eco.toml` (at most 651 cells
+added, 392 removed, 0 moved, 1,200 nets rerouted) were derived in run
+eco-2 from its patch stage, before any detailed route.
 
-| figure | release 1.0 | release 1.1 ECO (run eco-1) |
-|---|---|---|
-| cells added, removed | | 614, 383 (goals 630, 383; 0 moved) |
-| nets rerouted | | 1,174 (goal 1,200) |
-| setup, SS | +1.6 ps | +1.6 ps, the same path |
-| hold, FF | +15.8 ps | +8.5 ps (a new APB input path) |
-| worst slew, SS | 319.0 ps | 319.0 ps, the same pin |
-| IR, both levels | 2.413%, 2.336% | 2.413%, 2.336% (this run left the partitions' own power out) |
-| irq to its pin | | 737.6 ps inside its 1000 ps bound (flat) |
-| verdict | SIGNOFF OPEN (sdc) | SIGNOFF FAIL (sdc, levels); levels passes alone |
+The sustained-output goal of release 1.1's configuration is measured on
+mixed lines of every code, eight channels in turn, up to 256 reads
+outstanding and credits returned in any cycle outside a rate change: 63.84
+bytes per lclk cycle in func_f and 62.89 in func_r (run eco-2, seed 1),
+below the goal of 64 and listed in signoff/pending with its causes, which
+lie outside the ECO's unit (specification, Latency and throughput).
 
-Not yet done: a whole ECO sign-off with levels passing, its hand-off, and
-the uninterrupted `make signoff` from which release 1.1 is to be made.
-Release 1.0's build command stays `make signoff` with release 1.0's targets
-(`make final-top`, `make handoff`). Design review E1 and E5 stay untested.
+Known weaknesses of release 1.1's checks: the bench's sweep of APB
+accesses across `lrst_n` passes on the unmended RTL too, since zero-delay
+simulation shows only legal port values, and only the snapshot monitor of
+`make check-apb-snapshot` fails there; the workload's figure depends on
+the seed (0.964 and 0.973 words per cycle in func_f with seeds 2 and 3);
+in func_r the staging FIFO of the locked `top_order` lowers `ord_ready`
+one cycle in five under two records a cycle; design review E1, E6 and E8
+have no test of their own; with seed 2 in place of the sign-off's seed 1,
+two of the 30 mutants survived in an earlier run of the mutants check. Every ECO script and patch in the tree is
+used by the current ECO flow.
+
+Not yet done for release 1.1: its routed layout, its sign-off and
+hand-off, and the uninterrupted `make signoff` from which it is to be
+made. Release 1.0's build command stays `make signoff` with release 1.0's
+targets (`make final-top`, `make handoff`).
+
+Release 1.0's top was signed off again on build 22 under the per-item
+tool rows (run [top-signoff-5](runs/top-signoff-5.rst)): SIGNOFF OPEN with
+29 checks passing, sdc open on its six AXI items alone, each matched by
+its own row, and the record check passing against the release run.
 
 How the top closed, sign-off by sign-off, with the cause and the fix of
 each step: [runs/closure.rst](runs/closure.rst). Every run that decided

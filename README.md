@@ -222,9 +222,11 @@ cones of 6 new and 51 changed registers (216 cells added, 392 swept, 409
 repair buffers, no global-route overflow), but the detailed route of the
 782 changed nets stopped at 80 markers, on M2 among the new cells beside
 the APB's lclk side and in the strip between the partitions and the
-core's north edge. The patch stage now keeps new cells and changed nets
-out of that strip and spreads the new cells; a run with that change has
-not yet routed. So release 1.1 has no routed database, no sign-off of its
+core's north edge. With the patch stage keeping new cells and changed nets
+out of that strip and spreading the new cells (run
+[eco-3](runs/eco-3.rst)), 55 markers were left, about 30 of them still
+beside the APB's lclk side and about 20 in the macro rows that the nets
+then crossed. So release 1.1 has no routed database, no sign-off of its
 configuration and no own check on its layout on the mended RTL. Run
 [eco-1](runs/eco-1.rst)'s layout was made without the APB mend and is
 superseded; its figures describe a design that is no longer the patch.

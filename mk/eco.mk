@@ -86,8 +86,10 @@ $(ECO)/1_patch.odb: $(ECO)/stamps/patch
 	$(call openroad_stage,flow/rpk_top_eco/patch.tcl,$(ECO)/logs/1_patch.log,$(ECO_ENV) ECO_START=$(ECO_START) \
 	  ECO_CONES=$(ECO)/cones.tcl ECO_UNIT=$(ECO_UNIT) ECO_NEIGHBOUR=$(ECO_NEIGHBOUR) ECO_SDC=$(ECO_SDC_F))
 
-# detailed route of the changed nets, on eight threads, and the fill
-ECO_ROUTE_ITERATIONS ?= 8
+# Detailed route of the changed nets, on eight threads, and the fill. The
+# router gets its whole schedule of 64 iterations: with 8, it stopped in its
+# guide and stubborn passes before the marker costs rise.
+ECO_ROUTE_ITERATIONS ?= 64
 
 define eco_route
 $(ECO)/stamps/route_$(2): $(ECO)/$(1).odb flow/rpk_top_eco/route.tcl $(TOP_SETTINGS) FORCE
@@ -95,10 +97,12 @@ $(ECO)/stamps/route_$(2): $(ECO)/$(1).odb flow/rpk_top_eco/route.tcl $(TOP_SETTI
 
 $(ECO)/$(2).odb: private override THREADS = 8
 $(ECO)/$(2).odb: $(ECO)/stamps/route_$(2)
-	$$(call openroad_stage,flow/rpk_top_eco/route.tcl,$(ECO)/logs/$(2).log,$$(ECO_ENV) ECO_SOURCE=$(1) ECO_TARGET=$(2) ECO_ROUTE_ITERATIONS=$$(ECO_ROUTE_ITERATIONS))
+	$$(call openroad_stage,flow/rpk_top_eco/route.tcl,$(ECO)/logs/$(2).log,$$(ECO_ENV) ECO_SOURCE=$(1) ECO_TARGET=$(2) ECO_ROUTE_ITERATIONS=$$(ECO_ROUTE_ITERATIONS) ECO_MARKERS_FROM=$(3))
 endef
-$(eval $(call eco_route,1_patch,2_route))
-$(eval $(call eco_route,3_repair,4_route))
+# the second round's route starts from the first round's wires, and from
+# its markers, which its router takes up again
+$(eval $(call eco_route,1_patch,2_route,))
+$(eval $(call eco_route,3_repair,4_route,2_route))
 
 # the second round: slew, setup and hold of what the patch made, repaired
 # on the first round's extracted wires

@@ -57,3 +57,5 @@ eco-1,rpk_top_eco,signoff,1.6,0,8.5,0,0,5715,"signoff 1.6d whole with --record o
 eco-2,rpk_top_eco,eco route,138.7,0,-26.9,0,80,,"release 1.1's ECO with the APB reset mend on build 22's release 1.0 final (its figures the release's): 6 new and 51 changed registers, 216 cells added, 392 swept, 409 repair buffers; patch estimate after repair +138.7 ps setup and -26.9 ps hold at SS before the second round; global route 0 overflow; detailed route of 782 nets stuck at 80 markers (M2 beside the APB's lclk side, the north strip above the partitions, the west edge); ripping the 61 marker nets gave 80 again; stopped"
 top-signoff-5,rpk_top,signoff,1.6,0,15.8,0,0,5690,"signoff 1.6d whole, without --record, on build 22's release 1.0 top under the per-item tool rows: SIGNOFF OPEN, 29 passed, open sdc alone on its six AXI items (input_delay and output_delay in each mode), each matched by its own row; record, levels and goals pass"
 eco-3,rpk_top_eco,eco route,98.5,0,-26.9,0,55,,"eco-2 with the north strip blocked for new cells and changed nets and two free sites beside each new cell: 216 cells added, 392 swept, 818 changed nets; patch estimate after repair +98.5 ps setup at SS (-3202 ps before repair); detailed route stuck at 55 markers (about 30 on M2 beside the APB's lclk side, about 20 in the macro rows that the nets now cross); stopped"
+eco-4,rpk_top_eco,eco route,98.5,0,-26.9,0,55,,"eco-3 with the detailed route given 64 iterations in place of 8: 55 markers from iteration 5 to the end, through the raised marker costs and the whole-worker rip-ups (each under a second); the same places as eco-3; no routed database; the third attempt to miss a clean route within one router session"
+eco-5,rpk_top_eco,eco route,-471.0,-4318.0,8.2,0,0,,"eco-4 with the route stage writing its database with markers: first round 55 markers (as eco-4), second round 0 markers after 3 iterations in a new router session; func_f and func_r setup -471.0 ps at SS on the 32 snapshot to apb_prdata paths (1,000 ps maximum delay), whose nets between the partitions' channels took three times their length with the north strip closed to them; 114 slew pins over the limit; judges stopped the flow"

@@ -92,10 +92,11 @@ foreach inst [$block getInsts] {
 set pins_before [net_pins]
 
 # The strip between the partitions' north edges and the core's holds five
-# rows under the supply straps. New cells and wires there left markers that
-# the router could not clear (run eco-2: about 30 against the straps and the
-# partitions' outlines), so the strip takes no new cell, and the global
-# router gives the changed nets none of its tracks.
+# rows under the supply straps. New cells there left markers against the
+# straps and the partitions' outlines (run eco-2), so the strip takes no new
+# cell. Its tracks stay open to the changed nets: the nets that cross the
+# die between the partitions' channels need them, and without them took
+# three times their length through the macro rows (run eco-5).
 set core [$block getCoreArea]
 set strip_bottom 0
 foreach inst [$block getInsts] {
@@ -107,10 +108,7 @@ set strip [list [expr {[$core xMin] / double($dbu)}] [expr {$strip_bottom / doub
   [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
 set blockages_before [llength [$block getBlockages]]
 create_blockage -region $strip
-foreach layer {M2 M3 M4 M5 M6 M7} {
-  set_global_routing_region_adjustment $strip -layer $layer -adjustment 1.0
-}
-puts "eco patch: no new cell or changed net in the north strip {$strip} um"
+puts "eco patch: no new cell in the north strip {$strip} um"
 
 # The legalizer is set up on the unchanged placement, and the global
 # router follows every change from here on. New and resized cells keep

@@ -46,11 +46,33 @@ foreach net [$block getNets] {
   }
 }
 puts "eco route: $unrouted nets without wires"
-if {$unrouted > 0} {
-  set markers [route_changed changed]
-  if {$markers > 0} {
-    error "eco route: $markers markers left"
+
+# Markers that one router session leaves can clear in the next: the
+# markers of the first round's route went in the second round's (run
+# eco-5), so a database that came with markers is routed again even with
+# no net left without wires.
+set source_markers 0
+if {$::env(ECO_MARKERS_FROM) ne ""} {
+  set source_report $reports/route_markers_$::env(ECO_MARKERS_FROM).txt
+  set channel [open $source_report]
+  set source_markers [string trim [read $channel]]
+  close $channel
+  if {![string is integer -strict $source_markers]} {
+    error "eco route: $source_report holds no marker count"
   }
+}
+set markers 0
+if {$unrouted > 0 || $source_markers > 0} {
+  set markers [route_changed changed]
+}
+# A route that ends with markers still writes its database, so that the
+# stages after it and the sign-off run on it; the sign-off's routing and
+# DRC checks then fail on the markers, which the marker report lists.
+set channel [open $reports/route_markers_$::env(ECO_TARGET).txt w]
+puts $channel $markers
+close $channel
+if {$markers > 0} {
+  puts "eco route: $markers markers left, listed in route_drc_$::env(ECO_TARGET)_changed.rpt"
 }
 
 # antennas, which the kit's technology file does not rule

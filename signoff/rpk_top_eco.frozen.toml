@@ -1,5 +1,5 @@
 # written by flow/rpk_top_eco/frozen.py from build/rpk_top/final.def and build/rpk_top_eco/final.def
-# 3011 added (2397 of them fill), 3615 removed (3232 of them fill), 1071 resized (1070 of them fill), 0 moved (0 of them fill); new pins: irq
+# 2317 added (1688 of them fill), 3071 removed (2679 of them fill), 1072 resized (1071 of them fill), 0 moved (0 of them fill); new pins: irq
 [frozen]
 start = "build/rpk_top/final.odb"
 keep = ["outline", "placement", "clock_tree", "pins"]
@@ -20,6 +20,7 @@ except = [
   "u_apb/_1100_",
   "u_apb/_1101_",
   "u_apb/_1104_",
+  "u_apb/_1105_",
   "u_apb/_1106_",
   "u_apb/_1108_",
   "u_apb/_1109_",
@@ -30,6 +31,7 @@ except = [
   "u_apb/_1114_",
   "u_apb/_1115_",
   "u_apb/_1116_",
+  "u_apb/_1117_",
   "u_apb/_1121_",
   "u_apb/_1122_",
   "u_apb/_1124_",
@@ -143,6 +145,10 @@ except = [
   "u_apb/_1859_",
   "u_apb/_1860_",
   "u_apb/_1861_",
+  "u_apb/_1872_",
+  "u_apb/_1873_",
+  "u_apb/_1874_",
+  "u_apb/_1875_",
   "u_apb/_1876_",
   "u_apb/_1877_",
   "u_apb/_1878_",
@@ -152,6 +158,7 @@ except = [
   "u_apb/_1882_",
   "u_apb/_1883_",
   "u_apb/_1884_",
+  "u_apb/_1886_",
   "u_apb/_1888_",
   "u_apb/_1889_",
   "u_apb/_1890_",
@@ -162,6 +169,7 @@ except = [
   "u_apb/_1895_",
   "u_apb/_1901_",
   "u_apb/_1902_",
+  "u_apb/_1912_",
   "u_apb/eco_func_f_fanout25677",
   "u_apb/eco_func_f_fanout25678",
   "u_apb/hold21623",
@@ -178,6 +186,7 @@ except = [
   "u_apb/hold21670",
   "u_apb/hold21671",
   "u_apb/hold21687",
+  "u_apb/hold21710",
   "u_apb/hold22153",
   "u_apb/hold22154",
   "u_apb/load_slew19450",
@@ -392,5 +401,7 @@ except = [
   "u_apb/int_enable\\[2\\]",
   "u_apb/int_enable\\[3\\]",
   "u_apb/irq",
+  "u_apb/lrst_before\\[0\\]",
+  "u_apb/lrst_before\\[1\\]",
 ]
-reason = "release 1.1 adds the error interrupt as an ECO on release 1.0's final top: the cones of the changed and new registers of u_apb come in as new cells, with the buffers that their repair adds, and the gates that only the old cones read are removed; released cells on rewired nets may be resized in place; the four new flops are new sinks of error[1]'s clock net; irq is a new port"
+reason = "release 1.1 adds the error interrupt as an ECO on release 1.0's final top: the cones of the changed and new registers of u_apb come in as new cells, with the buffers that their repair adds, and the gates that only the old cones read are removed; released cells on rewired nets may be resized in place; the 6 new flops are new sinks of error[1]'s clock net; irq is a new port"

@@ -96,7 +96,7 @@ def main():
     lines.append('reason = "release 1.1 adds the error interrupt as an ECO on release 1.0\'s final top: '
                  'the cones of the changed and new registers of u_apb come in as new cells, with the buffers '
                  'that their repair adds, and the gates that only the old cones read are removed; released cells '
-                 'on rewired nets may be resized in place; the four new flops are new sinks of error[1]\'s clock net; '
+                 f'on rewired nets may be resized in place; the {len(flops)} new flops are new sinks of error[1]\'s clock net; '
                  'irq is a new port"')
     with open(args.out, "w") as file:
         file.write("\n".join(lines) + "\n")

@@ -26,13 +26,15 @@ set placed_before [dict create]
 foreach inst [$block getInsts] {
   dict set placed_before [$inst getName] [[$inst getMaster] getName]
 }
+# Every cell of the first round's database stays where it stands, resized
+# or not, so the legalizer moves this round's new cells alone: the frozen
+# check holds the released placement, and in run eco-6 a released cell
+# that this round sized up was moved by four sites.
 proc legalize {} {
   global placed_before
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before $name]
-        && [dict get $placed_before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -74,11 +76,86 @@ repair_design -slew_margin 5 -cap_margin 5
 
 # A held net whose guides miss some of its pins stops the setup repair
 # (RSZ-0074); the judges then show what is left.
-if {[catch {repair_timing -setup -setup_margin 0} message]} {
-  if {![string match *RSZ-0074* $message]} {
-    error $message
+proc repair_setup {} {
+  if {[catch {repair_timing -setup -setup_margin 0} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    puts "eco repair: setup repair stopped: $message"
   }
-  puts "eco repair: setup repair stopped: $message"
+}
+
+# A cell that the repair sized up must still fit at its origin beside the
+# first round's cells around it; one that does not gets its own footprint
+# back, at the fastest threshold, and is held, and the setup repair runs
+# again.
+proc released_misfits {} {
+  global block placed_before
+  set dbu [$block getDefUnits]
+  set bin [expr {10 * $dbu}]
+  set bins [dict create]
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+      dict lappend bins $i,[expr {[$box yMin] / $bin}] $inst
+    }
+    if {[dict get $placed_before $name] ne [[$inst getMaster] getName]} {
+      lappend resized $inst
+    }
+  }
+  set misfits {}
+  foreach inst $resized {
+    set box [$inst getBBox]
+    set key [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]
+    foreach i [list [expr {[$box xMin] / $bin - 1}] [expr {[$box xMin] / $bin}] [expr {[$box xMin] / $bin + 1}]] {
+      set cell_key $i,[expr {[$box yMin] / $bin}]
+      if {![dict exists $bins $cell_key]} {
+        continue
+      }
+      foreach other [dict get $bins $cell_key] {
+        set b [$other getBBox]
+        if {$other ne $inst && [$b xMin] < [$box xMax] && [$b xMax] > [$box xMin]
+            && [$b yMin] < [$box yMax] && [$b yMax] > [$box yMin]} {
+          lappend misfits $inst
+          break
+        }
+      }
+      if {[lsearch -exact $misfits $inst] >= 0} {
+        break
+      }
+    }
+  }
+  return [lsort -unique $misfits]
+}
+
+repair_setup
+for {set round 1} {$round <= 3} {incr round} {
+  set misfits [released_misfits]
+  if {[llength $misfits] == 0} {
+    break
+  }
+  set db [ord::get_db]
+  foreach inst $misfits {
+    # its own footprint at the fastest threshold, which the kit keeps alike
+    set master [$db findMaster [dict get $placed_before [$inst getName]]]
+    regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] _ASAP7_75t_SL fastest
+    if {[$db findMaster $fastest] ne "NULL" && [[$db findMaster $fastest] getWidth] == [$master getWidth]} {
+      set master [$db findMaster $fastest]
+    }
+    puts "eco repair: [$inst getName] does not fit at its origin as [[$inst getMaster] getName]; [$master getName], held"
+    $inst swapMaster $master
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  repair_setup
+}
+if {[llength [released_misfits]] > 0} {
+  error "eco repair: resized cells still do not fit at their origins: [lmap inst [released_misfits] {$inst getName}]"
 }
 repair_timing -hold -hold_margin 5
 report_stage_timing "eco repair, repaired" $report

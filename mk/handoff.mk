@@ -174,7 +174,9 @@ HANDOFF_ECO_SDC := $(foreach mode,$(HANDOFF_MODES),sdc/rpk_top/$(mode).sdc) sdc/
 HANDOFF_ECO_PORTS ?= irq
 
 # each new port in the LEF, the Liberty of each corner, the netlist, and as
-# a max delay in the constraints of each mode and corner
+# a max delay in the constraints of each mode and corner (grep reads the
+# whole joined file: with -q it stopped at the first match, and under
+# pipefail awk's broken pipe failed the check)
 handoff_eco_ports = for port in $(HANDOFF_ECO_PORTS); do \
     grep -Eq "^ *PIN $$port *$$" $(HANDOFF_ECO_BUILD)/views/rpk_top.lef || \
       { echo "handoff: $(HANDOFF_ECO_BUILD)/views/rpk_top.lef has no pin $$port" >&2; exit 1; }; \
@@ -186,7 +188,7 @@ handoff_eco_ports = for port in $(HANDOFF_ECO_PORTS); do \
     for sdc in $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
       $(HANDOFF_SIGNOFF_rpk_top_eco)/timing/$(mode)/$(corner)/effective.sdc)); do \
       awk '{ if (sub(/\\$$/, "")) { line = line $$0; next } print line $$0; line = "" }' $$sdc | \
-        grep -Eq "^set_max_delay .*get_ports \{?$$port\}?\]" || \
+        grep -E "^set_max_delay .*get_ports \{?$$port\}?\]" > /dev/null || \
         { echo "handoff: $$sdc sets no max delay to $$port" >&2; exit 1; }; \
     done; \
   done; \

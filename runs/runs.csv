@@ -60,3 +60,4 @@ eco-3,rpk_top_eco,eco route,98.5,0,-26.9,0,55,,"eco-2 with the north strip block
 eco-4,rpk_top_eco,eco route,98.5,0,-26.9,0,55,,"eco-3 with the detailed route given 64 iterations in place of 8: 55 markers from iteration 5 to the end, through the raised marker costs and the whole-worker rip-ups (each under a second); the same places as eco-3; no routed database; the third attempt to miss a clean route within one router session"
 eco-5,rpk_top_eco,eco route,-471.0,-4318.0,8.2,0,0,,"eco-4 with the route stage writing its database with markers: first round 55 markers (as eco-4), second round 0 markers after 3 iterations in a new router session; func_f and func_r setup -471.0 ps at SS on the 32 snapshot to apb_prdata paths (1,000 ps maximum delay), whose nets between the partitions' channels took three times their length with the north strip closed to them; 114 slew pins over the limit; judges stopped the flow"
 eco-6,rpk_top_eco,signoff,1.6,0,8.4,0,0,,"eco-5 with the north strip's tracks open to the changed nets and the second round's route taking up the first round's markers: 66 markers after the first round, 0 after the second; every mode met at SS and FF, no slew pin over its limit; signoff 1.6d whole with --record: SIGNOFF FAIL, 27 passed, frozen and goals failing on one released cell (u_status/_20225_) that the repair sized up and the legalizer moved four sites; sdc open on its six AXI items, the sustained-output goal open on its row"
+eco-7,rpk_top_eco,signoff,1.6,0,8.3,0,0,5719,"eco-6 with the repair's legalizer holding every cell of the first round's database at its origin and the two cells sized up past their room put back on their own footprints at SLVT: second round's route 0 markers; signoff 1.6d whole with --record: SIGNOFF OPEN, 28 passed, open sdc (its six AXI items, each on its tool row) and goals (the sustained-output goal, on its row); 629 cells added, 392 removed, 0 moved, 1,197 nets rerouted; kept as release 1.1's layout"

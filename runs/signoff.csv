@@ -35,18 +35,26 @@ rpk_top,timed_endpoints,44374
 rpk_top,wire_length_um,914495
 rpk_top_eco,bench_empty_ready_cycles,0
 rpk_top_eco,bench_mixed_lines_per_word,1.12
-rpk_top_eco,bench_out_bytes_per_cycle,64
-rpk_top_eco,bench_out_bytes_per_cycle_r,64
-rpk_top_eco,cell_area_um2,5714.59
+rpk_top_eco,bench_out_bytes_per_cycle,63.84
+rpk_top_eco,bench_out_bytes_per_cycle_r,62.89
+rpk_top_eco,bench_out_lines_per_word,1.596
+rpk_top_eco,bench_out_lines_per_word_r,1.647
+rpk_top_eco,bench_out_words_per_cycle,0.997
+rpk_top_eco,bench_out_words_per_cycle_delta16,1
+rpk_top_eco,bench_out_words_per_cycle_delta16_r,0.962
+rpk_top_eco,bench_out_words_per_cycle_mixed,0.996
+rpk_top_eco,bench_out_words_per_cycle_mixed_r,0.998
+rpk_top_eco,bench_out_words_per_cycle_r,0.983
+rpk_top_eco,cell_area_um2,5718.52
 rpk_top_eco,core_area_um2,96667.7
 rpk_top_eco,die_area_um2,97938.6
 rpk_top_eco,excepted_endpoints,598
 rpk_top_eco,exceptions,29
-rpk_top_eco,hold_slack_ns,0.00853
+rpk_top_eco,hold_slack_ns,0.008301
 rpk_top_eco,max_delays_ns,1
 rpk_top_eco,period_ns,1
-rpk_top_eco,power_mw,227.25
-rpk_top_eco,setup_slack_ns,0.001631
-rpk_top_eco,synth_cells,29251
-rpk_top_eco,timed_endpoints,44405
-rpk_top_eco,wire_length_um,919997
+rpk_top_eco,power_mw,267.912
+rpk_top_eco,setup_slack_ns,0.00163
+rpk_top_eco,synth_cells,29185
+rpk_top_eco,timed_endpoints,44419
+rpk_top_eco,wire_length_um,921402

@@ -54,7 +54,7 @@ figure with those that the release run recorded, passes on both levels:
 alone open (29 checks passing). Every own check passes again. The record
 is in [runs/release-1.0-repeat.rst](runs/release-1.0-repeat.rst).
 
-**Release 1.1 (the error interrupt) is in progress and not released.** It
+**Release 1.1 (the error interrupt; run eco-7, commit 48b7139).** It
 adds the register `INT_ENABLE` and the output `irq`, as an ECO on release
 1.0's final top database under the rules that the specification gives
 (section Release 1.1: error interrupt): the released RTL, bench, flow and
@@ -65,8 +65,20 @@ release 1.0 given below, in the same unit and the same patch. Its function
 checks pass on the patched RTL and bench (bench 20 of 20 runs, lines
 99.71%, branches 99.64%, mutants 30 of 30, run eco-2; CI runs them), and so
 does the snapshot monitor of `make check-apb-snapshot`, which fails on the
-unmended unit (`make eco-check-apb-fault`). Its layout is not yet made on the
-mended RTL (Work items). Release 1.0 stays the released design.
+unmended unit (`make eco-check-apb-fault`). Its layout is release 1.0's
+final top with the ECO routed in: 629 cells added, 392 removed, no
+released cell moved, 1,197 nets rerouted, no marker. Every mode meets
+setup and hold at SS and FF: func_f setup +1.6 ps at SS (the release's
+own path), hold +8.3 ps at FF, func_r +172.4 ps and shift +212.1 ps at
+SS. Its sign-off (`signoff/rpk_top_eco.toml`, run
+[eco-7](runs/eco-7.rst)) is **SIGNOFF OPEN, so release 1.1 is not signed
+off**: 28 checks pass, sdc is open on the same six AXI items as release
+1.0's (tool rows `rpk_top_eco:sdc:input_delay/*` and `output_delay/*`),
+and the goals check is open on the sustained-output goal, 63.84 bytes per
+lclk cycle on mixed lines against 64 (signoff/pending). Its own checks
+pass on its layout (scan, flat timing, insertion and skew, layout), and
+`make handoff-eco` wrote its views. Release 1.0 has the two APB faults
+given below, which release 1.1 mends.
 
 **RTL freeze is declared at commit 12f86d5.** One change has been made
 since, at commit 1bdbb91, with a failing test as its reason (the orphan
@@ -214,25 +226,24 @@ pin at 319.0 ps of 320. On lclk the top's share of the insertion comes up
 to 9.8 ps over its budget, paid from the 30 ps margin above the
 partitions' registers (specification, Clock insertion budget).
 
-Release 1.1, open. Its RTL and bench patches now carry the APB mend as
-well as the interrupt, and its function checks pass on them (run eco-2).
-Its layout has to be made again on the mended RTL, and that is not done:
-in run [eco-2](runs/eco-2.rst) (build 22) the patch stage copied the
-cones of 6 new and 51 changed registers (216 cells added, 392 swept, 409
-repair buffers, no global-route overflow), but the detailed route of the
-782 changed nets stopped at 80 markers, on M2 among the new cells beside
-the APB's lclk side and in the strip between the partitions and the
-core's north edge. With the patch stage keeping new cells and changed nets
-out of that strip and spreading the new cells (run
-[eco-3](runs/eco-3.rst)), 55 markers were left, about 30 of them still
-beside the APB's lclk side and about 20 in the macro rows that the nets
-then crossed. So release 1.1 has no routed database, no sign-off of its
-configuration and no own check on its layout on the mended RTL. Run
-[eco-1](runs/eco-1.rst)'s layout was made without the APB mend and is
-superseded; its figures describe a design that is no longer the patch.
-The change's targets in `signoff/rpk_top_eco.toml` (at most 651 cells
-added, 392 removed, 0 moved, 1,200 nets rerouted) were derived in run
-eco-2 from its patch stage, before any detailed route.
+Release 1.1's layout, run by run: the detailed route of the ECO's
+changed nets stops at 55 to 80 markers within one router session (runs
+[eco-2](runs/eco-2.rst) to [eco-4](runs/eco-4.rst), the last with the
+router's whole schedule of 64 iterations), and a second session, the
+second round's route, clears them (run [eco-5](runs/eco-5.rst)), so the
+route stage writes its database with its markers and the second round
+routes again whenever the first left any. Keeping the changed nets out of
+the strip between the partitions and the core's north edge (run eco-3)
+made the 32 snapshot to `apb_prdata` nets three times their length and
+missed their 1,000 ps by 471 ps, so only new cells are kept out of it
+(run [eco-6](runs/eco-6.rst)). The second round's repair holds every
+cell of the first round's database at its origin, since a released cell
+that it sized up was moved (run eco-6, frozen check failed); run
+[eco-7](runs/eco-7.rst) is the result. Run [eco-1](runs/eco-1.rst)'s
+layout was made without the APB mend and is superseded. The change's
+targets in `signoff/rpk_top_eco.toml` (at most 651 cells added, 392
+removed, 0 moved, 1,200 nets rerouted) were derived in run eco-2 from its
+patch stage, before any detailed route, and run eco-7 meets each.
 
 The sustained-output goal of release 1.1's configuration is measured on
 mixed lines of every code, eight channels in turn, up to 256 reads
@@ -249,12 +260,17 @@ the seed (0.964 and 0.973 words per cycle in func_f with seeds 2 and 3);
 in func_r the staging FIFO of the locked `top_order` lowers `ord_ready`
 one cycle in five under two records a cycle; design review E1, E6 and E8
 have no test of their own; with seed 2 in place of the sign-off's seed 1,
-two of the 30 mutants survived in an earlier run of the mutants check. Every ECO script and patch in the tree is
-used by the current ECO flow.
+two of the 30 mutants survived in an earlier run of the mutants check;
+`flow/rpk_top_eco/frozen.py` counts a released cell that was both resized
+and moved as resized only, and lists moved cells among the frozen
+table's exceptions, so the sign-off's frozen check and its cells_moved
+goal, not the table's summary, are what catch a moved cell (as in run
+eco-6). Every ECO script and patch in the tree is used by the current ECO
+flow.
 
-Not yet done for release 1.1: its routed layout, its sign-off and
-hand-off, and the uninterrupted `make signoff` from which it is to be
-made. Release 1.0's build command stays `make signoff` with release 1.0's
+Not yet done for release 1.1: the uninterrupted `make signoff` from an
+empty build folder; run eco-7's layout was made in stages on build 22,
+with make restarted from the stage that changed. Release 1.0's build command stays `make signoff` with release 1.0's
 targets (`make final-top`, `make handoff`).
 
 Release 1.0's top was signed off again on build 22 under the per-item
